@@ -73,10 +73,8 @@ export EDGE_CENTRE_FREE = 200
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY                      = 0.62
-# The timing-driven placer of this OpenROAD stops on an assertion in its
-# second rebuffering pass (RequiredCmp::requiredsSave), with or without scan
-# cells, so the placer runs without timing
-export GPL_TIMING_DRIVEN                  = 0
+export GPL_TIMING_DRIVEN                  = 1
+export GPL_TIMING_OVERFLOW                = 79
 export GPL_ROUTABILITY_DRIVEN             = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

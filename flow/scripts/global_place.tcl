@@ -8,8 +8,10 @@ open_stage 2_floorplan.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 set options {}
+# One timing-driven pass only, at 79% overflow: this OpenROAD stops on an
+# assertion (RequiredCmp::requiredsSave) in its second pass
 if {$::env(GPL_TIMING_DRIVEN)} {
-    lappend options -timing_driven
+    lappend options -timing_driven -timing_driven_net_reweight_overflow $::env(GPL_TIMING_OVERFLOW)
 }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend options -routability_driven
