@@ -248,6 +248,27 @@ module tca_core #(
     logic [2:0]            rec_word;
     logic [LANES*32-1:0]   rec_rdata;
 
+    // The lanes stand at the core's corners, far from the register file, so
+    // the configuration bus is registered once on its way to them
+    logic        lane_cfg_wr;
+    logic        lane_cfg_rd;
+    logic [15:0] lane_cfg_addr;
+    logic [31:0] lane_cfg_wdata;
+
+    always_ff @(posedge clk or negedge rst_chip_n) begin
+        if (!rst_chip_n) begin
+            lane_cfg_wr    <= 1'b0;
+            lane_cfg_rd    <= 1'b0;
+            lane_cfg_addr  <= 16'd0;
+            lane_cfg_wdata <= 32'd0;
+        end else begin
+            lane_cfg_wr    <= cfg_wr;
+            lane_cfg_rd    <= cfg_rd;
+            lane_cfg_addr  <= cfg_addr;
+            lane_cfg_wdata <= cfg_wdata;
+        end
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         tca_lane #(
             .LANE (lane)
@@ -261,10 +282,10 @@ module tca_core #(
             .smp_lost         (smp_lost),
             .sample_count     (sample_count),
             .epoch_end        (epoch_end),
-            .cfg_wr           (cfg_wr),
-            .cfg_rd           (cfg_rd),
-            .cfg_addr         (cfg_addr),
-            .cfg_wdata        (cfg_wdata),
+            .cfg_wr           (lane_cfg_wr),
+            .cfg_rd           (lane_cfg_rd),
+            .cfg_addr         (lane_cfg_addr),
+            .cfg_wdata        (lane_cfg_wdata),
             .cfg_rdata        (cfg_rdata_lanes[32*lane +: 32]),
             .acc_shift        (acc_shift),
             .search_shift     (search_shift),

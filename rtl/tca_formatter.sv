@@ -35,7 +35,7 @@ module tca_formatter #(
     // after the clk edge that read the epoch-ending sample from the FIFO.
     localparam int         SNAPSHOT_WAIT = 10;
     localparam int         STREAM_START  = 115;
-    localparam int         WRITE_DELAY   = 2;
+    localparam int         WRITE_DELAY   = 3;
     localparam int         WORDS         = 24 * LANES;
     localparam logic [7:0] WORDS_END     = 8'(WORDS);
     localparam logic [7:0] WORDS_LAST    = 8'(WORDS - 1);
@@ -56,6 +56,9 @@ module tca_formatter #(
     logic [2:0]          fill_lane;
     logic                issue_more;
     logic                issue_next;
+    logic                fill_read;
+    logic [2:0]          request_lane;
+    logic [7:0]          request_addr;
     logic                capture_valid;
     logic [2:0]          capture_lane;
     logic [7:0]          capture_addr;
@@ -115,23 +118,23 @@ module tca_formatter #(
     // Record reads run in stream order. Each read returns one word from every
     // lane, and only the current lane's word is kept, so reads need no
     // holding register.
-    assign issue_more = rec_rd ? (fill_addr != WORDS_LAST) : (fill_addr != WORDS_END);
+    assign issue_more = fill_read ? (fill_addr != WORDS_LAST) : (fill_addr != WORDS_END);
     assign issue_next = timer_on && (timer_next >= ISSUE_FIRST) && (timer_next[2:0] != SKIP_PHASE) && issue_more;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rec_rd     <= 1'b0;
+            fill_read  <= 1'b0;
             fill_addr  <= WORDS_END;
             fill_local <= 2'd0;
             fill_lane  <= 3'd0;
         end else if (accept) begin
-            rec_rd     <= 1'b0;
+            fill_read  <= 1'b0;
             fill_addr  <= 8'd0;
             fill_local <= 2'd0;
             fill_lane  <= 3'd0;
         end else begin
-            rec_rd <= issue_next;
-            if (rec_rd) begin
+            fill_read <= issue_next;
+            if (fill_read) begin
                 fill_addr <= fill_addr + 8'd1;
                 if (fill_addr[2:0] == 3'd7) begin
                     if (fill_local == 2'd2) begin
@@ -145,8 +148,23 @@ module tca_formatter #(
         end
     end
 
-    assign rec_channel = fill_local;
-    assign rec_word    = fill_addr[2:0];
+    // The lanes stand far from the formatter, so the request is registered
+    // once more on its way and the word returns two cycles after fill_read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rec_rd       <= 1'b0;
+            rec_channel  <= 2'd0;
+            rec_word     <= 3'd0;
+            request_lane <= 3'd0;
+            request_addr <= 8'd0;
+        end else begin
+            rec_rd       <= fill_read;
+            rec_channel  <= fill_local;
+            rec_word     <= fill_addr[2:0];
+            request_lane <= fill_lane;
+            request_addr <= fill_addr;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -157,8 +175,8 @@ module tca_formatter #(
             write_addr    <= 8'd0;
         end else begin
             capture_valid <= rec_rd;
-            capture_lane  <= fill_lane;
-            capture_addr  <= fill_addr;
+            capture_lane  <= request_lane;
+            capture_addr  <= request_addr;
             write_valid   <= capture_valid;
             write_addr    <= capture_addr;
         end

@@ -61,7 +61,6 @@ module tca_mbist #(
     assign element_end  = address_end && (!two_ops || second_op);
     assign element_next = element + 3'd1;
 
-    assign busy      = (state != IDLE);
     assign bist_en   = busy;
     assign bist_men  = (state == RUN);
     assign bist_wen  = (state == RUN) && op_write;
@@ -137,6 +136,18 @@ module tca_mbist #(
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // busy leaves the lane for the register file, so it is a register that
+    // follows the state register exactly
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else if (state == IDLE) begin
+            busy <= start;
+        end else begin
+            busy <= !((state == DRAIN) && wait_done);
         end
     end
 

@@ -101,7 +101,7 @@ module tca_regs #(
     logic        bist_refused;
     logic [31:0] global_rdata;
     logic [31:0] lanes_rdata;
-    logic [1:0]  read_pipe;
+    logic [2:0]  read_pipe;
     logic        rsp_load;
     logic [31:0] rsp_next;
 
@@ -343,8 +343,9 @@ module tca_regs #(
     // Read path
     // ------------------------------------------------------------------------
 
-    // Global registers are sampled in the cfg_rd cycle, as the lanes do, and
-    // the lanes' words are ORed in two cycles later
+    // Global registers are sampled in the cfg_rd cycle. The bus reaches the
+    // lanes through one register stage, and their words are ORed in three
+    // cycles later
     always_comb begin
         global_rdata = 32'd0;
         if (global_access) begin
@@ -377,17 +378,17 @@ module tca_regs #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pipe <= 2'b00;
+            read_pipe <= 3'b000;
             rsp_valid <= 1'b0;
         end else begin
-            read_pipe <= {read_pipe[0], cfg_rd};
-            rsp_valid <= read_pipe[1];
+            read_pipe <= {read_pipe[1:0], cfg_rd};
+            rsp_valid <= read_pipe[2];
         end
     end
 
     // rsp_rdata is held between responses, and the SPI side reads it across
     // clock domains after rsp_valid
-    assign rsp_load = cfg_rd || read_pipe[1];
+    assign rsp_load = cfg_rd || read_pipe[2];
     assign rsp_next = cfg_rd ? global_rdata : (rsp_rdata | lanes_rdata);
 
     tca_gated_register #(
