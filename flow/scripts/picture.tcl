@@ -19,6 +19,6 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-save_image -width 1200 \
+save_image -width 800 \
     -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
     $::env(PROJECT_DIR)/doc/images/tca_chip_placed.png
