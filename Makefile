@@ -163,7 +163,7 @@ SIGNOFF_CONFIG  = signoff/tca_chip.toml
 FUNCTION_CHECKS = lock,design,bench
 PLACED_GP       = $(RESULTS)/3_2_scan_stitch.odb
 
-.PHONY: cases check-cases bench early check-floorplan-gp ci
+.PHONY: cases check-cases bench early check-floorplan-gp ci ci-flow
 
 cases:
 	python3 model/gen_cases.py
@@ -182,4 +182,8 @@ early: $(PLACED_GP)
 check-floorplan-gp: $(PLACED_GP)
 	cd $(BUILD) && CHECK_PLACED=$(PLACED_GP) FLOW_VARS=$(VARS) $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
-ci: check-cases bench early check-floorplan-gp
+# The bench is one long compile on one core, so it runs beside the flow
+ci: check-cases
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench ci-flow
+
+ci-flow: early check-floorplan-gp
