@@ -187,3 +187,9 @@ ci: check-cases
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench ci-flow
 
 ci-flow: early check-floorplan-gp
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, four-state simulation, skew and utilization
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk

@@ -1,0 +1,60 @@
+# ============================================================================
+# checks.mk: scan, four-state, skew and utilization checks
+# ============================================================================
+
+CHECK_DIR ?= $(CURDIR)/build/checks
+RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
+
+.PHONY: check-scan check-xprop check-skew check-utilization
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_DB   ?= $(RESULTS)/3_place.odb
+SCAN_SEED ?= 1
+
+check-scan:
+	$(RUN_CHECK) check-scan 900 scripts/check_scan.sh $(SCAN_DB) $(CHECK_DIR)/scan $(SCAN_SEED)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# The short run ends 20 us after power-up. The first record stream comes
+# only after the first 40,920-sample epoch, about 80 minutes of Icarus, so
+# it is asked for with XPROP_STREAMS=2.
+XPROP_NETLIST ?= $(RESULTS)/1_2_yosys.v
+XPROP_RUN_US  ?= 20
+XPROP_STREAMS ?= 0
+XPROP_SECONDS ?= $(if $(filter 0,$(XPROP_STREAMS)),600,7200)
+
+check-xprop:
+	$(RUN_CHECK) check-xprop $(XPROP_SECONDS) scripts/check_xprop.sh $(XPROP_NETLIST) $(CHECK_DIR)/xprop \
+	    $(XPROP_RUN_US) $(XPROP_STREAMS)
+
+# ----------------------------------------------------------------------------
+# Core skew
+# ----------------------------------------------------------------------------
+
+# Without SPEF files the wires are estimated from the placement
+SKEW_DB        ?= $(RESULTS)/4_cts.odb
+SKEW_LIMIT     ?= 0.6
+SKEW_CORNERS   ?= slow fast
+SKEW_SPEF_SLOW ?=
+SKEW_SPEF_FAST ?=
+
+check-skew:
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS) SKEW_SPEF_SLOW=$(SKEW_SPEF_SLOW) SKEW_SPEF_FAST=$(SKEW_SPEF_FAST) \
+	    $(RUN_CHECK) check-skew 900 scripts/check_skew.sh $(SKEW_DB) $(SKEW_LIMIT) $(SKEW_CORNERS)
+
+# ----------------------------------------------------------------------------
+# Core utilization
+# ----------------------------------------------------------------------------
+
+UTIL_DB    ?= $(RESULTS)/3_place.odb
+UTIL_LIMIT ?=
+
+check-utilization:
+	UTIL_DB=$(UTIL_DB) UTIL_LIMIT=$(UTIL_LIMIT) \
+	    $(RUN_CHECK) check-utilization 300 openroad -no_init -threads 1 -exit scripts/check_utilization.tcl
