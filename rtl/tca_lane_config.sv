@@ -9,6 +9,7 @@ module tca_lane_config (
     input  logic        write,
     input  logic [4:0]  write_offset,
     input  logic [31:0] write_data,
+    input  logic        read,
     input  logic [4:0]  read_offset,
     output logic [31:0] read_data,
     output logic        band,
@@ -82,100 +83,181 @@ module tca_lane_config (
     // Register bank
     // ------------------------------------------------------------------------
 
-    // The bank is clocked only for an accepted write, so each register
-    // still decodes its own offset.
-    logic gated_clk;
+    // Each register has its own clock gate, opened only by an accepted write
+    // to its offset, so the flops need no hold multiplexer.
+    logic [19:1] load;
 
-    tca_clock_gate u_clock_gate (
+    for (genvar offset = 1; offset < 20; offset++) begin : g_load
+        assign load[offset] = write && (write_offset == 5'(offset));
+    end
+
+    tca_gated_register #(
+        .WIDTH       (6),
+        .RESET_VALUE ({5'd1, 1'b0})
+    ) u_config (
         .clk     (clk),
-        .enable  (write || !rst_n),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
-        .gclk    (gated_clk)
+        .load    (load[OFFSET_CONFIG]),
+        .d       ({int_length_write, write_data[0]}),
+        .q       ({int_length, band})
     );
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            band             <= 1'b0;
-            int_length       <= 5'd1;
-            carrier_word     <= 32'd0;
-            carrier_phase    <= 32'd0;
-            code_rate        <= 31'h4000_0000;
-            code_phase       <= 32'd0;
-            code_length      <= 14'd10230;
-            lfsr_stages14    <= 4'd0;
-            lfsr_taps        <= '0;
-            lfsr_init        <= '0;
-            short_pilot      <= 14'd0;
-            short_data       <= 14'd0;
-            sec_length_pilot <= 7'd1;
-            sec_length_data  <= 5'd1;
-            sec_data         <= 20'd0;
-            loop_init        <= 21'd0;
-            start_sample     <= 32'd0;
-            sec_pilot        <= 100'd0;
-        end else begin
-            if (write_offset == OFFSET_CONFIG) begin
-                band       <= write_data[0];
-                int_length <= int_length_write;
-            end
-            if (write_offset == OFFSET_CARRIER_WORD) begin
-                carrier_word <= write_data;
-            end
-            if (write_offset == OFFSET_CARRIER_PHASE) begin
-                carrier_phase <= write_data;
-            end
-            if (write_offset == OFFSET_CODE_RATE) begin
-                code_rate <= write_data[30:0];
-            end
-            if (write_offset == OFFSET_CODE_PHASE) begin
-                code_phase <= write_data;
-            end
-            if (write_offset == OFFSET_CODE_LENGTH) begin
-                code_length <= code_length_write;
-            end
-            for (int i = 0; i < 4; i++) begin
-                if (write_offset == OFFSET_PILOT_XA + 5'(i)) begin
-                    lfsr_stages14[i] <= write_data[31];
-                    lfsr_taps[i]     <= write_data[29:16];
-                    lfsr_init[i]     <= write_data[13:0];
-                end
-            end
-            if (write_offset == OFFSET_SHORT_CYCLE) begin
-                short_pilot <= write_data[13:0];
-                short_data  <= write_data[29:16];
-            end
-            if (write_offset == OFFSET_SEC_LENGTH) begin
-                sec_length_pilot <= sec_length_pilot_write;
-                sec_length_data  <= sec_length_data_write;
-            end
-            if (write_offset == OFFSET_SEC_DATA) begin
-                sec_data <= write_data[19:0];
-            end
-            if (write_offset == OFFSET_LOOP_INIT) begin
-                loop_init <= write_data[20:0];
-            end
-            if (write_offset == OFFSET_START_SAMPLE) begin
-                start_sample <= write_data;
-            end
-            if (write_offset == OFFSET_SEC_PILOT0) begin
-                sec_pilot[31:0] <= write_data;
-            end
-            if (write_offset == OFFSET_SEC_PILOT1) begin
-                sec_pilot[63:32] <= write_data;
-            end
-            if (write_offset == OFFSET_SEC_PILOT2) begin
-                sec_pilot[95:64] <= write_data;
-            end
-            if (write_offset == OFFSET_SEC_PILOT3) begin
-                sec_pilot[99:96] <= write_data[3:0];
-            end
-        end
+    tca_gated_register #(
+        .WIDTH (32)
+    ) u_carrier_word (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_CARRIER_WORD]),
+        .d       (write_data),
+        .q       (carrier_word)
+    );
+
+    tca_gated_register #(
+        .WIDTH (32)
+    ) u_carrier_phase (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_CARRIER_PHASE]),
+        .d       (write_data),
+        .q       (carrier_phase)
+    );
+
+    tca_gated_register #(
+        .WIDTH       (31),
+        .RESET_VALUE (31'h4000_0000)
+    ) u_code_rate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_CODE_RATE]),
+        .d       (write_data[30:0]),
+        .q       (code_rate)
+    );
+
+    tca_gated_register #(
+        .WIDTH (32)
+    ) u_code_phase (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_CODE_PHASE]),
+        .d       (write_data),
+        .q       (code_phase)
+    );
+
+    tca_gated_register #(
+        .WIDTH       (14),
+        .RESET_VALUE (14'd10230)
+    ) u_code_length (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_CODE_LENGTH]),
+        .d       (code_length_write),
+        .q       (code_length)
+    );
+
+    for (genvar i = 0; i < 4; i++) begin : g_lfsr
+        tca_gated_register #(
+            .WIDTH (29)
+        ) u_lfsr (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .load    (load[OFFSET_PILOT_XA + i]),
+            .d       ({write_data[31], write_data[29:16], write_data[13:0]}),
+            .q       ({lfsr_stages14[i], lfsr_taps[i], lfsr_init[i]})
+        );
     end
+
+    tca_gated_register #(
+        .WIDTH (28)
+    ) u_short_cycle (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_SHORT_CYCLE]),
+        .d       ({write_data[29:16], write_data[13:0]}),
+        .q       ({short_data, short_pilot})
+    );
+
+    tca_gated_register #(
+        .WIDTH       (12),
+        .RESET_VALUE ({5'd1, 7'd1})
+    ) u_sec_length (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_SEC_LENGTH]),
+        .d       ({sec_length_data_write, sec_length_pilot_write}),
+        .q       ({sec_length_data, sec_length_pilot})
+    );
+
+    tca_gated_register #(
+        .WIDTH (20)
+    ) u_sec_data (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_SEC_DATA]),
+        .d       (write_data[19:0]),
+        .q       (sec_data)
+    );
+
+    tca_gated_register #(
+        .WIDTH (21)
+    ) u_loop_init (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_LOOP_INIT]),
+        .d       (write_data[20:0]),
+        .q       (loop_init)
+    );
+
+    tca_gated_register #(
+        .WIDTH (32)
+    ) u_start_sample (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_START_SAMPLE]),
+        .d       (write_data),
+        .q       (start_sample)
+    );
+
+    for (genvar i = 0; i < 3; i++) begin : g_sec_pilot
+        tca_gated_register #(
+            .WIDTH (32)
+        ) u_sec_pilot (
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .scan_en (scan_en),
+            .load    (load[OFFSET_SEC_PILOT0 + i]),
+            .d       (write_data),
+            .q       (sec_pilot[32*i +: 32])
+        );
+    end
+
+    tca_gated_register #(
+        .WIDTH (4)
+    ) u_sec_pilot3 (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (load[OFFSET_SEC_PILOT3]),
+        .d       (write_data[3:0]),
+        .q       (sec_pilot[99:96])
+    );
 
     // ------------------------------------------------------------------------
     // Read back
     // ------------------------------------------------------------------------
 
+    // A channel that is not read returns 0, so the lane can OR the channels
     always_comb begin
         read_data = 32'd0;
         case (read_offset)
@@ -200,6 +282,9 @@ module tca_lane_config (
             OFFSET_SEC_PILOT3:    read_data = {28'd0, sec_pilot[99:96]};
             default:              read_data = 32'd0;
         endcase
+        if (!read) begin
+            read_data = 32'd0;
+        end
     end
 
 endmodule

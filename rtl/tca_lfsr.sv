@@ -12,8 +12,6 @@ module tca_lfsr #(
     input  logic [13:0] count,
     input  logic [13:0] short_count,
     input  logic        period_wrap,
-    output logic        chip,
-    output logic        next_chip,
     output logic [13:0] advanced_state,
     output logic [13:0] advanced_count
 );
@@ -21,12 +19,6 @@ module tca_lfsr #(
     logic        feedback;
     logic [13:0] stepped;
     logic        short_reload;
-    logic        reload;
-    logic        init_chip;
-
-    // Output stage and one-step lookahead
-    assign chip      = stages14 ? state[13] : state[12];
-    assign init_chip = stages14 ? init[13] : init[12];
 
     assign feedback = ^(state & taps);
     assign stepped  = stages14 ? {state[12:0], feedback} : {1'b0, state[11:0], feedback};
@@ -44,8 +36,6 @@ module tca_lfsr #(
         assign advanced_count = 14'd0;
     end
 
-    assign reload         = period_wrap || short_reload;
-    assign advanced_state = reload ? init : stepped;
-    assign next_chip      = reload ? init_chip : (stages14 ? state[12] : state[11]);
+    assign advanced_state = (period_wrap || short_reload) ? init : stepped;
 
 endmodule
