@@ -9,29 +9,34 @@ module tca_lane_squarer (
     output logic [30:0] square
 );
 
-    logic [15:0] magnitude;
-    logic [7:0]  high;
+    logic [14:0] low_bits;
+    logic [6:0]  high;
     logic [7:0]  low;
-    logic [15:0] high_high;
-    logic [15:0] high_low;
+    logic [13:0] high_high;
+    logic [14:0] high_low;
     logic [15:0] low_low;
+    logic [14:0] correction;
 
-    // Magnitude halves
-    // The magnitude of -32768 is 0x8000, which still fits 16 unsigned bits.
-    assign magnitude = value[15] ? 16'(-value) : value;
-    assign high      = magnitude[15:8];
-    assign low       = magnitude[7:0];
+    // Sign and low bits
+    // With value = u - 2^15 s, the square is u^2 + s (2^30 - 2^16 u), so
+    // the products take the low bits as they are and the sign only picks
+    // a correction. The sums wrap at 2^31, which the square never reaches.
+    assign low_bits = value[14:0];
+    assign high     = low_bits[14:8];
+    assign low      = low_bits[7:0];
 
-    // Partial squares
+    // Partial squares and correction
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            high_high <= 16'd0;
-            high_low  <= 16'd0;
-            low_low   <= 16'd0;
+            high_high  <= 14'd0;
+            high_low   <= 15'd0;
+            low_low    <= 16'd0;
+            correction <= 15'd0;
         end else begin
-            high_high <= high * high;
-            high_low  <= high * low;
-            low_low   <= low * low;
+            high_high  <= high * high;
+            high_low   <= high * low;
+            low_low    <= low * low;
+            correction <= value[15] ? 15'd16384 - low_bits : 15'd0;
         end
     end
 
@@ -40,7 +45,7 @@ module tca_lane_squarer (
         if (!rst_n) begin
             square <= 31'd0;
         end else begin
-            square <= {high_high[14:0], 16'd0} + {6'd0, high_low, 9'd0} + {15'd0, low_low};
+            square <= {1'b0, high_high, 16'd0} + {7'd0, high_low, 9'd0} + {15'd0, low_low} + {correction, 16'd0};
         end
     end
 

@@ -62,6 +62,7 @@ module tca_loop_engine #(
     localparam int CONTEXTS    = (T_WRITE - 1) / 4 + 1;
     localparam int C_PILOT     = (T_PILOT - 1) / 4;
     localparam int C_DATA      = (T_DATA - 1) / 4;
+    localparam int C_FILTER    = (T_FILTER - 1) / 4;
     localparam int C_AID_LOW   = (T_AID_LOW - 1) / 4;
     localparam int C_AID_HIGH  = (T_AID_HIGH - 1) / 4;
     localparam int C_WRITE     = (T_WRITE - 1) / 4;
@@ -149,6 +150,28 @@ module tca_loop_engine #(
         end
     end
 
+    // Operand selects of the multipliers
+    // These repeat stage bits. They are held inverted, which keeps
+    // synthesis from merging them into the stage register, and drive only
+    // the operand selects.
+    logic [T_FLL:T_PILOT]   carrier_skip;
+    logic [T_DLL:T_AID_LOW] code_skip;
+    logic [T_FLL:T_PILOT]   carrier_pick;
+    logic [T_DLL:T_AID_LOW] code_pick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_skip <= '1;
+            code_skip    <= '1;
+        end else begin
+            carrier_skip <= ~stage[T_FLL-1:T_PILOT-1];
+            code_skip    <= ~stage[T_DLL-1:T_AID_LOW-1];
+        end
+    end
+
+    assign carrier_pick = ~carrier_skip;
+    assign code_pick    = ~code_skip;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < CONTEXTS; k++) begin
@@ -198,12 +221,28 @@ module tca_loop_engine #(
         assign chan_bit[c]  = chan_data_bit[c];
     end
 
-    logic        angle_write;
-    logic        fi_write;
-    logic [15:0] pad_next;
-    logic [3:0]  lock_next;
-    logic        bit_next;
-    logic [31:0] fi_next;
+    logic                angle_write;
+    logic                fi_write;
+    logic [CHANNELS-1:0] angle_target;
+    logic [CHANNELS-1:0] fi_target;
+    logic [15:0]         pad_next;
+    logic [3:0]          lock_next;
+    logic                bit_next;
+    logic [31:0]         fi_next;
+
+    // Write targets
+    // The channel of each state write is decoded a cycle ahead, from the
+    // context that holds the dump then, so the enables of one channel's
+    // state hang on one register.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            angle_target <= '0;
+            fi_target    <= '0;
+        end else begin
+            angle_target <= CHANNELS'(1) << context_channel[C_PILOT];
+            fi_target    <= CHANNELS'(1) << context_channel[C_FILTER];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,17 +266,50 @@ module tca_loop_engine #(
                     chan_lock_count[c] <= start_loop_init[21*(c/3) + 17 +: 4];
                     chan_gen[c]        <= start_gen[c/3];
                 end else begin
-                    if (angle_write && context_channel[C_DATA] == 4'(c)) begin
+                    if (angle_write && angle_target[c]) begin
                         chan_pad[c]        <= pad_next;
                         chan_data_bit[c]   <= bit_next;
                         chan_lock_count[c] <= lock_next;
                     end
-                    if (fi_write && context_channel[C_AID_LOW] == 4'(c)) begin
+                    if (fi_write && fi_target[c]) begin
                         chan_fi[c] <= fi_next;
                     end
                 end
             end
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Split adders
+    // ------------------------------------------------------------------------
+
+    // The filters' wide sums are split at bit 17. Both upper sums are kept
+    // as nets and the lower carry selects one by AND and OR, so synthesis
+    // does not fold them back into one carry chain. The 32-bit sums leave
+    // the top two bits unused.
+    localparam int ADD_FI_OFFSET = 0;
+    localparam int ADD_FI        = 1;
+    localparam int ADD_CARRIER   = 2;
+    localparam int ADD_OFFSET    = 3;
+    localparam int ADD_PARTIAL   = 4;
+    localparam int ADDERS        = 5;
+
+    logic [33:0] add_a     [ADDERS];
+    logic [33:0] add_b     [ADDERS];
+    logic        add_carry [ADDERS];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] add_sum   [ADDERS];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar k = 0; k < ADDERS; k++) begin : g_adder
+        logic [17:0]            low;
+        (* keep *) logic [16:0] high;
+        (* keep *) logic [16:0] high_carried;
+
+        assign low          = {1'b0, add_a[k][16:0]} + {1'b0, add_b[k][16:0]} + {17'd0, add_carry[k]};
+        assign high         = add_a[k][33:17] + add_b[k][33:17];
+        assign high_carried = add_a[k][33:17] + add_b[k][33:17] + 17'd1;
+        assign add_sum[k]   = {(high_carried & {17{low[17]}}) | (high & {17{!low[17]}}), low[16:0]};
     end
 
     // ------------------------------------------------------------------------
@@ -365,17 +437,31 @@ module tca_loop_engine #(
         end
     end
 
+    // Angle state of the dump's channel, picked by the write target
+    logic [15:0] pad_state;
+    logic        angle_gen;
+
+    always_comb begin
+        pad_state  = '0;
+        lock_count = '0;
+        angle_gen  = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            pad_state  = pad_state | (chan_pad[c] & {16{angle_target[c]}});
+            lock_count = lock_count | (chan_lock_count[c] & {4{angle_target[c]}});
+            angle_gen  = angle_gen | (chan_gen[c] & angle_target[c]);
+        end
+    end
+
     assign data_angle     = cordic_angle;
-    assign fll_difference = data_angle - chan_pad[context_channel[C_DATA]];
+    assign fll_difference = data_angle - pad_state;
     assign bit_difference = data_angle - pilot_angle_reg;
-    assign lock_count     = chan_lock_count[context_channel[C_DATA]];
 
     // Data lies a quarter turn behind the pilot for bit 0, so a positive
     // difference means bit 1
     assign bit_next    = !bit_difference[15] && (bit_difference != '0);
     assign lock_next   = !lock_hit_reg ? 4'd0 : (lock_count == 4'd15) ? 4'd15 : lock_count + 4'd1;
     assign pad_next    = data_angle;
-    assign angle_write = stage[T_DATA] && (chan_gen[context_channel[C_DATA]] == context_gen[C_DATA]);
+    assign angle_write = stage[T_DATA] && (angle_gen == context_gen[C_DATA]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -408,12 +494,12 @@ module tca_loop_engine #(
     logic        [31:0] carrier_word;
     logic        [31:0] carrier_offset;
 
-    assign carrier_gain  = (gain_ki & {16{stage[T_PILOT]}})
-                         | (gain_kp & {16{stage[T_DATA]}})
-                         | (gain_kf & {16{stage[T_FLL]}});
-    assign carrier_error = (pll_error     & {16{stage[T_PILOT]}})
-                         | (pll_error_reg & {16{stage[T_DATA]}})
-                         | (fll_error_reg & {16{stage[T_FLL]}});
+    assign carrier_gain  = (gain_ki & {16{carrier_pick[T_PILOT]}})
+                         | (gain_kp & {16{carrier_pick[T_DATA]}})
+                         | (gain_kf & {16{carrier_pick[T_FLL]}});
+    assign carrier_error = (pll_error     & {16{carrier_pick[T_PILOT]}})
+                         | (pll_error_reg & {16{carrier_pick[T_DATA]}})
+                         | (fll_error_reg & {16{carrier_pick[T_FLL]}});
 
     tca_multiplier #(
         .A_WIDTH (16),
@@ -438,13 +524,17 @@ module tca_loop_engine #(
         end
     end
 
+    assign add_a[ADD_FI_OFFSET]     = 34'(fi_reg);
+    assign add_b[ADD_FI_OFFSET]     = 34'(~cw0_reg);
+    assign add_carry[ADD_FI_OFFSET] = 1'b1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ki_term   <= '0;
             fi_offset <= '0;
         end else if (stage[T_FLL]) begin
             ki_term   <= carrier_term;
-            fi_offset <= fi_reg - cw0_reg;
+            fi_offset <= add_sum[ADD_FI_OFFSET][31:0];
         end
     end
 
@@ -494,9 +584,19 @@ module tca_loop_engine #(
         .carry (offset_save_carry)
     );
 
-    assign fi_sum      = fi_save_sum + fi_save_carry;
-    assign carrier_sum = carrier_save_sum + carrier_save_carry;
-    assign offset_sum  = offset_save_sum + offset_save_carry;
+    assign add_a[ADD_FI]          = 34'(fi_save_sum);
+    assign add_b[ADD_FI]          = 34'(fi_save_carry);
+    assign add_carry[ADD_FI]      = 1'b0;
+    assign add_a[ADD_CARRIER]     = 34'(carrier_save_sum);
+    assign add_b[ADD_CARRIER]     = 34'(carrier_save_carry);
+    assign add_carry[ADD_CARRIER] = 1'b0;
+    assign add_a[ADD_OFFSET]      = 34'(offset_save_sum);
+    assign add_b[ADD_OFFSET]      = 34'(offset_save_carry);
+    assign add_carry[ADD_OFFSET]  = 1'b0;
+
+    assign fi_sum      = add_sum[ADD_FI][31:0];
+    assign carrier_sum = add_sum[ADD_CARRIER][31:0];
+    assign offset_sum  = add_sum[ADD_OFFSET][31:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -511,7 +611,17 @@ module tca_loop_engine #(
     end
 
     assign fi_next  = fi_new;
-    assign fi_write = stage[T_AID_LOW] && (chan_gen[context_channel[C_AID_LOW]] == context_gen[C_AID_LOW]);
+    // Generation of the dump's channel, picked by the write target
+    logic fi_gen;
+
+    always_comb begin
+        fi_gen = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            fi_gen = fi_gen | (chan_gen[c] & fi_target[c]);
+        end
+    end
+
+    assign fi_write = stage[T_AID_LOW] && (fi_gen == context_gen[C_AID_LOW]);
 
     // ------------------------------------------------------------------------
     // Code filter
@@ -527,7 +637,6 @@ module tca_loop_engine #(
     logic        [30:0] rw0_reg;
     logic        [15:0] aid_low_term;
     logic signed [33:0] code_partial;
-    logic signed [33:0] code_sum;
     logic signed [16:0] kd_signed;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -541,11 +650,11 @@ module tca_loop_engine #(
     // Kd * (-q) is taken as (-Kd) * q
     assign kd_signed = quotient_negative ? kd_negated : 17'(signed'(gain_kd));
 
-    assign code_a = ({1'b0, code_aid}             & {17{stage[T_AID_LOW] | stage[T_AID_HIGH]}})
-                  | (kd_signed                    & {17{stage[T_DLL]}});
-    assign code_b = ({1'b0, carrier_offset[15:0]} & {17{stage[T_AID_LOW]}})
-                  | (17'(signed'(carrier_offset[31:16])) & {17{stage[T_AID_HIGH]}})
-                  | ({3'b000, quotient}           & {17{stage[T_DLL]}});
+    assign code_a = ({1'b0, code_aid}                      & {17{code_pick[T_AID_LOW] | code_pick[T_AID_HIGH]}})
+                  | (kd_signed                             & {17{code_pick[T_DLL]}});
+    assign code_b = ({1'b0, carrier_offset[15:0]}          & {17{code_pick[T_AID_LOW]}})
+                  | (17'(signed'(carrier_offset[31:16])) & {17{code_pick[T_AID_HIGH]}})
+                  | ({3'b000, quotient}                    & {17{code_pick[T_DLL]}});
 
     tca_multiplier #(
         .A_WIDTH (17),
@@ -587,15 +696,59 @@ module tca_loop_engine #(
         .carry (code_save_carry)
     );
 
+    assign add_a[ADD_PARTIAL]     = code_save_sum;
+    assign add_b[ADD_PARTIAL]     = code_save_carry;
+    assign add_carry[ADD_PARTIAL] = 1'b0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             code_partial <= '0;
         end else if (stage[T_CODE]) begin
-            code_partial <= code_save_sum + code_save_carry;
+            code_partial <= add_sum[ADD_PARTIAL];
         end
     end
 
-    assign code_sum = code_partial + (code_product >>> 8);
+    // Code word
+    // The DLL term is Kd * q shifted right by 8, with |Kd| <= 2^15 and
+    // q < 2^14, so its bits from 21 up are copies of its sign. The sum is
+    // split at bit 21, where the upper part is the partial sum's plus -1,
+    // 0 or 1. The term's sign picks the two that a carry into bit 21 can
+    // give, and each is checked against the clamp to 0 to 2^31 - 1 on its
+    // own. The lower sum is split again at bit 11. The carry then selects
+    // the upper bits and the clamp decisions, which it drives as nets of
+    // their own.
+    logic [20:0]            dll_term;
+    logic                   dll_negative;
+    logic [11:0]            code_low;
+    (* keep *) logic [10:0] code_middle;
+    (* keep *) logic [10:0] code_middle_carried;
+    logic [20:0]            code_low_sum;
+    logic                   code_carry;
+    logic [12:0]            code_high;
+    logic [12:0]            code_high_carry;
+    logic [12:0]            code_high_no_carry;
+    (* keep *) logic        code_zero;
+    (* keep *) logic        code_ones;
+    logic [9:0]             code_top;
+    logic [30:0]            code_next;
+
+    assign dll_term            = code_product[28:8];
+    assign dll_negative        = code_product[33];
+    assign code_low            = {1'b0, code_partial[10:0]} + {1'b0, dll_term[10:0]};
+    assign code_middle         = code_partial[20:11] + dll_term[20:11];
+    assign code_middle_carried = code_partial[20:11] + dll_term[20:11] + 10'd1;
+    assign code_low_sum        = {(code_middle_carried[9:0] & {10{code_low[11]}})
+                                  | (code_middle[9:0] & {10{!code_low[11]}}), code_low[10:0]};
+    assign code_carry          = (code_middle_carried[10] & code_low[11]) | (code_middle[10] & !code_low[11]);
+    assign code_high           = code_partial[33:21];
+    assign code_high_carry     = dll_negative ? code_high : code_high + 13'd1;
+    assign code_high_no_carry  = dll_negative ? code_high - 13'd1 : code_high;
+
+    assign code_zero = (code_high_carry[12] & code_carry) | (code_high_no_carry[12] & !code_carry);
+    assign code_ones = ((code_high_carry[11:10] != 2'b00) & code_carry)
+                     | ((code_high_no_carry[11:10] != 2'b00) & !code_carry);
+    assign code_top  = (code_high_carry[9:0] & {10{code_carry}}) | (code_high_no_carry[9:0] & {10{!code_carry}});
+    assign code_next = code_zero ? 31'd0 : code_ones ? '1 : {code_top, code_low_sum};
 
     // ------------------------------------------------------------------------
     // Write-back
@@ -626,13 +779,7 @@ module tca_loop_engine #(
             if (stage[T_WRITE]) begin
                 wb_channel <= context_channel[C_WRITE];
                 wb_gen     <= context_gen[C_WRITE];
-                if (code_sum[33]) begin
-                    wb_code <= '0;
-                end else if (code_sum[32:31] != 2'b00) begin
-                    wb_code <= '1;
-                end else begin
-                    wb_code <= code_sum[30:0];
-                end
+                wb_code    <= code_next;
             end
         end
     end

@@ -51,11 +51,12 @@ module tca_search (
     // Helpers
     // ------------------------------------------------------------------------
 
-    function automatic logic [15:0] saturate16(input logic [17:0] value);
-        if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
-            return value[15:0];
+    // Saturation of a sum given as its upper ten bits and lower eight
+    function automatic logic [15:0] saturate16(input logic [9:0] high, input logic [7:0] low);
+        if (high[9:7] == 3'b000 || high[9:7] == 3'b111) begin
+            return {high[7:0], low};
         end
-        return value[17] ? 16'h8000 : 16'h7FFF;
+        return high[9] ? 16'h8000 : 16'h7FFF;
     endfunction
 
     function automatic logic [6:0] wrap_increment(input logic [6:0] value, input logic [6:0] length);
@@ -81,6 +82,10 @@ module tca_search (
     logic [2:0][15:0] data_in_i;
     logic [2:0][15:0] data_in_q;
     logic [2:0][6:0]  pilot_pointer;
+    logic [2:0]       pilot_pointer_chip;
+    logic [2:0]       data_pointer_chip;
+    logic [2:0]       pilot_following_chip;
+    logic [2:0]       data_following_chip;
     logic [2:0]       pass_pending;
     logic [2:0]       clear_pending;
     logic [2:0]       channel_busy;
@@ -111,13 +116,9 @@ module tca_search (
     logic [2:0]  lookup_pending;
     logic        lookup;
     logic [1:0]  lookup_channel;
-    logic [1:0]  table_channel;
-    logic [6:0]  table_pilot_index;
-    logic [4:0]  table_data_index;
-    logic [99:0] table_pilot_code;
-    logic [19:0] table_data_code;
-    logic        table_pilot_chip;
-    logic        table_data_chip;
+    logic [1:0]  issue_channel_inverse;
+    logic [99:0] issue_pilot_code;
+    logic [19:0] issue_data_code;
     logic [6:0]  pilot_start_index;
     logic [6:0]  data_start_index;
 
@@ -129,22 +130,35 @@ module tca_search (
     assign job_last   = (job_phase == job_length - 7'd1);
     assign issue      = job_pass && (frame == 2'd0 || (frame == 2'd1 && job_pair_open));
 
-    // Secondary code table
-    // Entries are issued in frame cycles 0 and 1, so cycles 2 and 3 look up
+    // Secondary chips
+    // Entries are issued in frame cycles 0 and 1, so cycles 2 and 3 take
     // the chips at the channels' new pointers after a code period end.
+    // Each channel keeps the chip at its pointer in a register, loaded
+    // with the pointer, so the lookup itself reads no table.
     assign lookup         = frame[1] && (lookup_pending != 3'd0);
     assign lookup_channel = lookup_pending[0] ? 2'd0 : lookup_pending[1] ? 2'd1 : 2'd2;
 
-    assign table_channel     = frame[1] ? lookup_channel : job_channel;
-    assign table_pilot_index = frame[1] ? pilot_pointer[lookup_channel] : job_index;
-    assign table_data_index  = frame[1] ? data_pointer[lookup_channel] : job_index[4:0];
-    assign table_pilot_code  = sec_pilot[table_channel];
-    assign table_data_code   = sec_data[table_channel];
-    assign table_pilot_chip  = table_pilot_code[table_pilot_index];
-    assign table_data_chip   = table_data_code[table_data_index];
+    // The chips of an issue take the pass's channel from a copy held
+    // inverted, which synthesis keeps apart, so job_channel itself drives
+    // only the control.
+    assign issue_pilot_code = sec_pilot[~issue_channel_inverse];
+    assign issue_data_code  = sec_data[~issue_channel_inverse];
+    assign issue_chip       = job_data ? issue_data_code[job_index[4:0]] : issue_pilot_code[job_index];
+    assign issue_ends       = (job_index == job_length - 7'd1);
 
-    assign issue_chip = job_data ? table_data_chip : table_pilot_chip;
-    assign issue_ends = (job_index == job_length - 7'd1);
+    // Chips after each pointer's next step, from the code rotated by one
+    for (genvar m = 0; m < 3; m++) begin : g_following
+        logic [99:0] pilot_rotated;
+        logic [19:0] data_rotated;
+
+        assign pilot_rotated = {sec_pilot[m][0], sec_pilot[m][99:1]};
+        assign data_rotated  = {sec_data[m][0], sec_data[m][19:1]};
+
+        assign pilot_following_chip[m] = (pilot_pointer[m] == sec_length_pilot[m] - 7'd1)
+                                       ? sec_pilot[m][0] : pilot_rotated[pilot_pointer[m]];
+        assign data_following_chip[m]  = ({2'd0, data_pointer[m]} == {2'd0, sec_length_data[m]} - 7'd1)
+                                       ? sec_data[m][0] : data_rotated[data_pointer[m]];
+    end
 
     // The pass runs over the phases of the period that ended, whose index
     // is one behind the channel's current one.
@@ -180,31 +194,65 @@ module tca_search (
     logic [2:1][1:0]  tag_channel;
     logic [2:1]       tag_data;
     logic [2:1][6:0]  tag_phase;
-    logic [2:1]       tag_chip;
+    logic             tag_chip;
     logic [2:1]       tag_ends;
 
-    logic [15:0] add_i;
-    logic [15:0] add_q;
-    logic [16:0] signed_add_i;
-    logic [16:0] signed_add_q;
-    logic [15:0] sum_i;
-    logic [15:0] sum_q;
-    logic        code_frozen;
-    logic        energy_start;
+    logic [15:0]      add_i;
+    logic [15:0]      add_q;
+    logic [16:0]      signed_add_i;
+    logic [16:0]      signed_add_q;
+    logic [1:0][15:0] coherent_sum;
+    logic [15:0]      sum_i;
+    logic [15:0]      sum_q;
+    logic             code_frozen;
+    logic             energy_start;
+    logic             sum_write;
 
-    assign add_i = tag_data[2] ? data_in_i[tag_channel[2]] : pilot_in_i[tag_channel[2]];
-    assign add_q = tag_data[2] ? data_in_q[tag_channel[2]] : pilot_in_q[tag_channel[2]];
+    assign add_i = tag_data[1] ? data_in_i[tag_channel[1]] : pilot_in_i[tag_channel[1]];
+    assign add_q = tag_data[1] ? data_in_q[tag_channel[1]] : pilot_in_q[tag_channel[1]];
 
-    // The sign of the chip goes on the input, which is ready a cycle ahead
-    // of the read data.
-    assign signed_add_i = tag_chip[2] ? 17'd0 - 17'($signed(add_i)) : 17'($signed(add_i));
-    assign signed_add_q = tag_chip[2] ? 17'd0 - 17'($signed(add_q)) : 17'($signed(add_q));
+    // The chip's sign goes on the input a cycle ahead of the read data.
+    // The inputs hold still while the channel's pass is in flight.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            signed_add_i <= 17'd0;
+            signed_add_q <= 17'd0;
+        end else begin
+            signed_add_i <= tag_chip ? 17'd0 - 17'($signed(add_i)) : 17'($signed(add_i));
+            signed_add_q <= tag_chip ? 17'd0 - 17'($signed(add_q)) : 17'($signed(add_q));
+        end
+    end
 
-    assign sum_i = saturate16(18'($signed(coherent_dout[31:16])) + 18'($signed(signed_add_i)));
-    assign sum_q = saturate16(18'($signed(coherent_dout[15:0])) + 18'($signed(signed_add_q)));
+    // Saturating sums
+    // Each sum is split at bit 8. Both upper parts are formed and
+    // saturated on their own and kept as nets, so the lower carry only
+    // selects between two finished words.
+    for (genvar k = 0; k < 2; k++) begin : g_sum
+        logic [15:0]            read;
+        logic [16:0]            added;
+        logic [8:0]             low;
+        (* keep *) logic [9:0]  high;
+        (* keep *) logic [9:0]  high_carried;
+        (* keep *) logic [15:0] word;
+        (* keep *) logic [15:0] word_carried;
+
+        assign read         = (k == 0) ? coherent_dout[31:16] : coherent_dout[15:0];
+        assign added        = (k == 0) ? signed_add_i : signed_add_q;
+        assign low          = {1'b0, read[7:0]} + {1'b0, added[7:0]};
+        assign high         = {{2{read[15]}}, read[15:8]} + {added[16], added[16:8]};
+        assign high_carried = {{2{read[15]}}, read[15:8]} + {added[16], added[16:8]} + 10'd1;
+        assign word         = saturate16(high, low[7:0]);
+        assign word_carried = saturate16(high_carried, low[7:0]);
+
+        assign coherent_sum[k] = (word_carried & {16{low[8]}}) | (word & {16{!low[8]}});
+    end
+
+    assign sum_i = coherent_sum[0];
+    assign sum_q = coherent_sum[1];
 
     assign code_frozen  = tag_data[2] ? data_frozen[tag_channel[2]] : pilot_frozen[tag_channel[2]];
     assign energy_start = tag_valid[2] && tag_ends[2] && !code_frozen;
+    assign sum_write    = !job_clear && tag_valid[2] && !(tag_ends[2] && !code_frozen);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -212,21 +260,20 @@ module tca_search (
             tag_channel <= '0;
             tag_data    <= '0;
             tag_phase   <= '0;
-            tag_chip    <= '0;
+            tag_chip    <= 1'b0;
             tag_ends    <= '0;
         end else begin
             tag_valid[1]   <= issue && !channel_kill[job_channel];
             tag_channel[1] <= job_channel;
             tag_data[1]    <= job_data;
             tag_phase[1]   <= job_phase;
-            tag_chip[1]    <= issue_chip;
+            tag_chip       <= issue_chip;
             tag_ends[1]    <= issue_ends;
 
             tag_valid[2]   <= tag_valid[1] && !channel_kill[tag_channel[1]];
             tag_channel[2] <= tag_channel[1];
             tag_data[2]    <= tag_data[1];
             tag_phase[2]   <= tag_phase[1];
-            tag_chip[2]    <= tag_chip[1];
             tag_ends[2]    <= tag_ends[1];
         end
     end
@@ -237,6 +284,10 @@ module tca_search (
 
     // One squarer serves I and Q on consecutive cycles. Phases whose code
     // ends are at least three cycles apart, so the stages never overlap.
+    // The old energy is read in stage 1 and its new value written in stage
+    // 7. Phases enter the pipe three cycles after their issue in frame
+    // cycle 0 or 1, so no two are 6 cycles apart and that read never meets
+    // a write.
     logic [ENERGY_STAGES:1]       energy_valid;
     logic [ENERGY_STAGES:1][1:0]  energy_channel;
     logic [ENERGY_STAGES:1]       energy_data;
@@ -244,26 +295,82 @@ module tca_search (
 
     logic [15:0] square_i;
     logic [15:0] square_q;
-    logic [15:0] square_in;
     logic [30:0] square_out;
     logic [30:0] square_i_hold;
     logic [31:0] square_sum;
     logic [31:0] square_shifted;
+    logic [31:0] energy_old;
+    logic [31:0] energy_best;
+    logic [33:0] compare_sum;
+    logic [33:0] compare_carry;
+    logic        energy_greater;
+    logic        energy_overflow;
     logic [32:0] energy_total;
-    logic [31:0] energy_new;
+    logic        energy_better;
+    logic        energy_full;
     logic [31:0] energy_result;
 
-    assign square_in = energy_valid[1] ? square_i : square_q;
-
+    // Q moves into I's register after I has entered the squarer
     tca_lane_squarer u_squarer (
         .clk    (clk),
         .rst_n  (rst_n),
-        .value  (square_in),
+        .value  (square_i),
         .square (square_out)
     );
 
-    assign energy_total = {1'b0, energy_dout} + {1'b0, square_shifted};
-    assign energy_new   = energy_total[32] ? 32'hFFFF_FFFF : energy_total[31:0];
+    // Split adders
+    // The sums are split at bit 17. Both upper sums are kept as nets and
+    // the lower carry selects one by AND and OR, so synthesis does not
+    // fold them back into one carry chain.
+    localparam int ADD_SQUARES = 0;
+    localparam int ADD_ENERGY  = 1;
+    localparam int ADD_COMPARE = 2;
+    localparam int ADDERS      = 3;
+
+    logic [33:0] add_a   [ADDERS];
+    logic [33:0] add_b   [ADDERS];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] add_sum [ADDERS];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar k = 0; k < ADDERS; k++) begin : g_adder
+        logic [17:0]            low;
+        (* keep *) logic [16:0] high;
+        (* keep *) logic [16:0] high_carried;
+
+        assign low          = {1'b0, add_a[k][16:0]} + {1'b0, add_b[k][16:0]};
+        assign high         = add_a[k][33:17] + add_b[k][33:17];
+        assign high_carried = add_a[k][33:17] + add_b[k][33:17] + 17'd1;
+        assign add_sum[k]   = {(high_carried & {17{low[17]}}) | (high & {17{!low[17]}}), low[16:0]};
+    end
+
+    assign add_a[ADD_SQUARES] = {3'd0, square_i_hold};
+    assign add_b[ADD_SQUARES] = {3'd0, square_out};
+    assign add_a[ADD_ENERGY]  = {2'd0, energy_old};
+    assign add_b[ADD_ENERGY]  = {2'd0, square_shifted};
+
+    // Comparison with the best energy
+    // The new energy e = usat_32(old + s) beats the best energy b when
+    // old + s + ~b reaches 2^32, unless e saturates and b is already
+    // 2^32 - 1. It equals 2^32 - 1 when the sum carries or old = ~s.
+    tca_carry_save #(
+        .WIDTH (34)
+    ) u_compare (
+        .a     ({2'd0, energy_old}),
+        .b     ({2'd0, square_shifted}),
+        .c     ({2'd0, ~energy_best}),
+        .sum   (compare_sum),
+        .carry (compare_carry)
+    );
+
+    assign add_a[ADD_COMPARE] = compare_sum;
+    assign add_b[ADD_COMPARE] = compare_carry;
+
+    // Only this phase changes its code's best energy before stage 7
+    assign energy_best     = energy_data[6] ? data_energy[energy_channel[6]] : pilot_energy[energy_channel[6]];
+    assign energy_greater  = (add_sum[ADD_COMPARE][33:32] != 2'b00);
+    assign energy_overflow = add_sum[ADD_ENERGY][32];
+    assign energy_result   = energy_total[32] ? 32'hFFFF_FFFF : energy_total[31:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -276,7 +383,10 @@ module tca_search (
             square_i_hold  <= 31'd0;
             square_sum     <= 32'd0;
             square_shifted <= 32'd0;
-            energy_result  <= 32'd0;
+            energy_old     <= 32'd0;
+            energy_total   <= 33'd0;
+            energy_better  <= 1'b0;
+            energy_full    <= 1'b0;
         end else begin
             energy_valid[1]   <= energy_start && !channel_kill[tag_channel[2]];
             energy_channel[1] <= tag_channel[2];
@@ -293,17 +403,24 @@ module tca_search (
                 square_i <= sum_i;
                 square_q <= sum_q;
             end
+            if (energy_valid[1]) begin
+                square_i <= square_q;
+            end
             if (energy_valid[3]) begin
                 square_i_hold <= square_out;
+                energy_old    <= energy_dout;
             end
             if (energy_valid[4]) begin
-                square_sum <= {1'b0, square_i_hold} + {1'b0, square_out};
+                square_sum <= add_sum[ADD_SQUARES][31:0];
             end
+
             if (energy_valid[5]) begin
                 square_shifted <= square_sum >> energy_shift;
             end
             if (energy_valid[6]) begin
-                energy_result <= energy_new;
+                energy_total  <= add_sum[ADD_ENERGY][32:0];
+                energy_better <= energy_greater && !(energy_overflow && (energy_best == 32'hFFFF_FFFF));
+                energy_full   <= energy_overflow || (energy_old == ~square_shifted);
             end
         end
     end
@@ -326,6 +443,7 @@ module tca_search (
             job_pair_open <= 1'b0;
             clear_address <= 7'd0;
             last_channel  <= 2'd2;
+            issue_channel_inverse <= 2'b11;
         end else begin
             frame <= frame + 2'd1;
 
@@ -367,6 +485,7 @@ module tca_search (
                     job_index     <= pilot_start_index;
                     job_pair_open <= 1'b0;
                     last_channel  <= candidate;
+                    issue_channel_inverse <= ~candidate;
                 end
             end
 
@@ -384,15 +503,13 @@ module tca_search (
 
     logic [1:0]  best_channel;
     logic        best_data;
-    logic [31:0] best_energy;
     logic        best_better;
     logic        best_frozen;
 
     assign best_channel = energy_channel[ENERGY_STAGES];
     assign best_data    = energy_data[ENERGY_STAGES];
-    assign best_energy  = best_data ? data_energy[best_channel] : pilot_energy[best_channel];
-    assign best_better  = energy_valid[ENERGY_STAGES] && (energy_result > best_energy);
-    assign best_frozen  = energy_valid[ENERGY_STAGES] && (energy_result == 32'hFFFF_FFFF);
+    assign best_better  = energy_valid[ENERGY_STAGES] && energy_better;
+    assign best_frozen  = energy_valid[ENERGY_STAGES] && energy_full;
 
     // Inputs of the pass, written once per code period
     for (genvar m = 0; m < 3; m++) begin : g_inputs
@@ -437,6 +554,8 @@ module tca_search (
             data_index     <= '0;
             pilot_pointer  <= '0;
             data_pointer   <= '0;
+            pilot_pointer_chip <= '0;
+            data_pointer_chip  <= '0;
             pilot_best     <= '0;
             data_best      <= '0;
             pilot_valid    <= '0;
@@ -462,34 +581,36 @@ module tca_search (
 
             // Chips at the new pointers
             if (lookup) begin
-                pilot_chip[lookup_channel]     <= pilot_valid[lookup_channel] && table_pilot_chip;
-                data_chip[lookup_channel]      <= data_valid[lookup_channel] && table_data_chip;
+                pilot_chip[lookup_channel]     <= pilot_valid[lookup_channel] && pilot_pointer_chip[lookup_channel];
+                data_chip[lookup_channel]      <= data_valid[lookup_channel] && data_pointer_chip[lookup_channel];
                 lookup_pending[lookup_channel] <= 1'b0;
             end
 
             // Code period end
-            if (period_end) begin
+            // Each channel forms its own next state, so the channel number
+            // only picks which one is loaded.
+            for (int m = 0; m < 3; m++) begin
                 // The count only decides validity at 2 Lp periods (200 at
                 // most), so it saturates at 255 here.
                 logic [7:0] count_next;
-                count_next = (period_count[period_channel] == 8'hFF) ? 8'hFF : period_count[period_channel] + 8'd1;
-                period_count[period_channel] <= count_next;
-                if (count_next >= {sec_length_pilot[period_channel], 1'b0}) begin
-                    pilot_valid[period_channel] <= 1'b1;
+                count_next = (period_count[m] == 8'hFF) ? 8'hFF : period_count[m] + 8'd1;
+                if (period_end && period_channel == 2'(m)) begin
+                    period_count[m] <= count_next;
+                    if (count_next >= {sec_length_pilot[m], 1'b0}) begin
+                        pilot_valid[m] <= 1'b1;
+                    end
+                    if (count_next >= {2'd0, sec_length_data[m], 1'b0}) begin
+                        data_valid[m] <= 1'b1;
+                    end
+                    pilot_index[m]        <= wrap_increment(pilot_index[m], sec_length_pilot[m]);
+                    data_index[m]         <= 5'(wrap_increment({2'd0, data_index[m]}, {2'd0, sec_length_data[m]}));
+                    pilot_pointer[m]      <= wrap_increment(pilot_pointer[m], sec_length_pilot[m]);
+                    data_pointer[m]       <= 5'(wrap_increment({2'd0, data_pointer[m]}, {2'd0, sec_length_data[m]}));
+                    pilot_pointer_chip[m] <= pilot_following_chip[m];
+                    data_pointer_chip[m]  <= data_following_chip[m];
+                    lookup_pending[m]     <= 1'b1;
+                    pass_pending[m]       <= 1'b1;
                 end
-                if (count_next >= {2'd0, sec_length_data[period_channel], 1'b0}) begin
-                    data_valid[period_channel] <= 1'b1;
-                end
-                pilot_index[period_channel]    <= wrap_increment(pilot_index[period_channel],
-                                                                 sec_length_pilot[period_channel]);
-                data_index[period_channel]     <= 5'(wrap_increment({2'd0, data_index[period_channel]},
-                                                                    {2'd0, sec_length_data[period_channel]}));
-                pilot_pointer[period_channel]  <= wrap_increment(pilot_pointer[period_channel],
-                                                                 sec_length_pilot[period_channel]);
-                data_pointer[period_channel]   <= 5'(wrap_increment({2'd0, data_pointer[period_channel]},
-                                                                    {2'd0, sec_length_data[period_channel]}));
-                lookup_pending[period_channel] <= 1'b1;
-                pass_pending[period_channel]   <= 1'b1;
             end
 
             // Energy and best phase of the code that ended
@@ -500,12 +621,14 @@ module tca_search (
                 pilot_best[best_channel]    <= energy_phase[ENERGY_STAGES];
                 pilot_pointer[best_channel] <= 7'd0;
                 pilot_chip[best_channel]    <= pilot_valid[best_channel] && sec_pilot[best_channel][0];
+                pilot_pointer_chip[best_channel] <= sec_pilot[best_channel][0];
             end
             if (best_better && best_data) begin
                 data_energy[best_channel]  <= energy_result;
                 data_best[best_channel]    <= energy_phase[ENERGY_STAGES][4:0];
                 data_pointer[best_channel] <= 5'd0;
                 data_chip[best_channel]    <= data_valid[best_channel] && sec_data[best_channel][0];
+                data_pointer_chip[best_channel] <= sec_data[best_channel][0];
             end
             if (best_frozen && !best_data) begin
                 pilot_frozen[best_channel] <= 1'b1;
@@ -526,6 +649,8 @@ module tca_search (
                     data_index[m]     <= 5'd0;
                     pilot_pointer[m]  <= 7'd0;
                     data_pointer[m]   <= 5'd0;
+                    pilot_pointer_chip[m] <= sec_pilot[m][0];
+                    data_pointer_chip[m]  <= sec_data[m][0];
                     pilot_best[m]     <= 7'd0;
                     data_best[m]      <= 5'd0;
                     pilot_valid[m]    <= 1'b0;
@@ -546,12 +671,15 @@ module tca_search (
     // SRAM requests
     // ------------------------------------------------------------------------
 
+    // The read data reaches the write data through the sums alone, and
+    // the write of a sum is decided from registers beside them
+    assign coherent_din = {sum_i, sum_q} & {32{sum_write}};
+
     always_comb begin
         coherent_men  = 1'b0;
         coherent_wen  = 1'b0;
         coherent_ren  = 1'b0;
         coherent_addr = 9'd0;
-        coherent_din  = 32'd0;
         if (job_clear) begin
             coherent_men  = 1'b1;
             coherent_wen  = 1'b1;
@@ -560,7 +688,6 @@ module tca_search (
             coherent_men  = 1'b1;
             coherent_wen  = 1'b1;
             coherent_addr = word_address(tag_channel[2], tag_data[2], tag_phase[2]);
-            coherent_din  = (tag_ends[2] && !code_frozen) ? 32'd0 : {sum_i, sum_q};
         end else if (issue) begin
             coherent_men  = 1'b1;
             coherent_ren  = 1'b1;
@@ -568,8 +695,6 @@ module tca_search (
         end
     end
 
-    // The energy word is read two cycles before its write, matching the
-    // squarer latency, so no copy of the old energy travels down the pipe.
     always_comb begin
         energy_men  = 1'b0;
         energy_wen  = 1'b0;
@@ -580,15 +705,15 @@ module tca_search (
             energy_men  = 1'b1;
             energy_wen  = 1'b1;
             energy_addr = {job_channel, clear_address};
-        end else if (energy_valid[6]) begin
+        end else if (energy_valid[7]) begin
             energy_men  = 1'b1;
             energy_wen  = 1'b1;
-            energy_addr = word_address(energy_channel[6], energy_data[6], energy_phase[6]);
-            energy_din  = energy_new;
-        end else if (energy_valid[4]) begin
+            energy_addr = word_address(energy_channel[7], energy_data[7], energy_phase[7]);
+            energy_din  = energy_result;
+        end else if (energy_valid[1]) begin
             energy_men  = 1'b1;
             energy_ren  = 1'b1;
-            energy_addr = word_address(energy_channel[4], energy_data[4], energy_phase[4]);
+            energy_addr = word_address(energy_channel[1], energy_data[1], energy_phase[1]);
         end
     end
 
@@ -624,7 +749,7 @@ module tca_search (
                 else $error("search pass requested while the channel's previous pass is pending");
         end
         if (rst_n) begin
-            assert (!(energy_valid[4] && energy_valid[6]))
+            assert (!(energy_valid[1] && energy_valid[7]))
                 else $error("energy read and write in one cycle");
             assert (!(energy_valid[1] && energy_valid[2]))
                 else $error("squarer requested by two phases in one cycle");
