@@ -39,6 +39,35 @@ sample with ``SAMPLE_COUNT`` = s arrives. At that sample:
 - all accumulators, the integration count and the code period count are 0;
 - best phases are 0, their energies 0, and neither is valid nor frozen.
 
+1.3 Lane pipeline
+-----------------
+
+Each channel's state passes through the three stages of the lane's ring (A, B
+and C) in three consecutive cycles, so every recurrence of this document closes
+in three cycles. No carry runs through more than 16 bits within one stage, so
+each 32-bit addition is split between two stages. Every value is complete
+before a later step reads it, and the split is not seen at the ports or in the
+records.
+
+The stages that take the low and the high half of each addition are listed
+below.
+
+==========================================  =========  ==========
+Addition                                    Low half   High half
+==========================================  =========  ==========
+carrier phase and carrier word (2.2)        A          B
+code fraction and rate word (2.3)           A          B
+sums EI to SDQ (2.6)                        B          C
+integration at a code period end (3)        C          A
+samples since the start, record word 1      B          C
+==========================================  =========  ==========
+
+The carry out of the code fraction advances the chip index and the LFSRs in
+stage C. Stage C acts on the start, the write-back use and the integration end
+of its channel from values that stage B prepares in the cycle before, with
+every update of that cycle included. The search results of section 4 are read
+in stage C itself.
+
 2 Per-sample operations
 =======================
 

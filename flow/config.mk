@@ -78,11 +78,9 @@ export GPL_TIMING_OVERFLOW                = 79
 export GPL_ROUTABILITY_DRIVEN             = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-# Setup repair on the placed chip had not finished its first pass after 20
-# minutes at 166,000 cells, so it waits for the clock tree stage
-export PLACE_REPAIR_TIMING                = 0
+export PLACE_REPAIR_TIMING                = 1
 export SETUP_SLACK_MARGIN                 = 0.1
-export TNS_END_PERCENT                    = 20
+export TNS_END_PERCENT                    = 100
 export SCAN_CHAINS                        = 4
 export LOCKUP_LATCH                       = sg13g2_dllrq_1
 
