@@ -61,5 +61,4 @@ and the lanes at the core's corners, and their long wires leave no room for
 the select and multiplexer logic at their ends. They are cut by a register
 stage each (configuration bus, record request) and a registered BIST busy.
 The reset recovery paths into the loop engine are left to timing repair.
-Hold was not analysed, since the clocks are ideal before the tree. The layout
-picture ``doc/images/tca_chip_placed.png`` comes from this run.
+Hold was not analysed, since the clocks are ideal before the tree.
