@@ -15,9 +15,10 @@ lie in a band across the middle.
 1 Die and core
 ==============
 
-The core is sized at 53% utilization, counted as the area of the standard cells
-and the macros over the core area. The outline is fixed at RTL freeze. The
-derivation is listed below.
+The outline was sized at 53% core utilization on the three-lane netlist of run
+place-i1 and is fixed from then on. The flow takes the core as fixed numbers,
+and the floorplan stage reports the utilization that the netlist reaches in
+it. The derivation is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -25,48 +26,33 @@ derivation is listed below.
 
    * - Quantity
      - Value
-   * - standard cell area A\ :sub:`cells`, four lanes
-     - **from the first synthesis, see runs/**
-   * - macro area A\ :sub:`macros`, eight 512x32 and two 256x32 macros
-     - 0.7367 mm\ :sup:`2`
-   * - core utilization U at RTL freeze
+   * - standard cell area A\ :sub:`cells`, three lanes, run place-i1
+     - 2.0376 mm\ :sup:`2` (120,667 cells)
+   * - macro area A\ :sub:`macros`, six 512x32 and two 256x32 macros
+     - 0.5773 mm\ :sup:`2`
+   * - core utilization U
      - 53%
-   * - core side s
-     - sqrt((A\ :sub:`cells` + A\ :sub:`macros`) / U)
-   * - die side
-     - s + 640 um
+   * - core side sqrt((A\ :sub:`cells` + A\ :sub:`macros`) / U)
+     - 2,221.2 um
+   * - core, snapped to 0.48 um sites and 3.78 um rows
+     - 2,221.44 x 2,222.64 um
+   * - die side, core + 2 x 362.88 um
+     - 2,948.40 um
+   * - die area
+     - 8.693 mm\ :sup:`2`
 
-Each side of the die takes 320 um beyond the core. The pad cells take 180 um of
-it, and the core ring, the pad connections and the seal ring take the other
-140 um. The 17 pad cells of a side are 80 um wide. With the two 180 um corner
-cells a side needs 1,720 um, and the pads do not set the die size.
+Utilization is counted on the floorplan database, after tie repair, removal
+of the synthesis buffers, scan replacement and tap insertion and before
+placement adds buffers. It is the area of the standard cells, taps and macros
+over the core area. The outline allows up to 55%, which leaves 2 points for
+late RTL changes. Placement, the clock tree and repair add about 10 points.
 
-Before synthesis the core side is estimated below from the cell counts of the
-specification, section 1.2, at 23 to 34 um\ :sup:`2` per cell. The range
-covers scan-flop shares of 25% to 45%.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 28 36
-
-   * - ``LANES``
-     - Cells
-     - A\ :sub:`macros` (mm\ :sup:`2`)
-     - Core side estimate (um)
-   * - 3
-     - 26,300
-     - 0.5773
-     - 1,500 to 1,668
-   * - 4
-     - 32,550
-     - 0.7367
-     - 1,681 to 1,867
-   * - 5
-     - 38,800
-     - 0.8962
-     - 1,845 to 2,046
-
-For four lanes the die is therefore about 2.3 to 2.5 mm on a side.
+Each side of the die takes 362.88 um beyond the core. The seal ring, the bond
+pads and the pad cells take 320 um of it, and the gap of at least 40 um holds
+the core ring and the pad connections. The offset snaps to 3.36 um, a
+multiple of both track pitches. The 17 pad cells of a side are 80 um wide.
+With the two 180 um corner cells a side needs 1,720 um, and the pads do not
+set the die size.
 
 2 Pad ring
 ==========
@@ -262,8 +248,8 @@ listed below.
 
    * - Item
      - Target
-   * - core utilization at RTL freeze
-     - 53%, outline fixed from then on
+   * - core utilization at floorplan
+     - 53% +- 2 points in the fixed outline
    * - macro orientation
      - upper macro of each pair and bank R0, lower MX
    * - keep-outs

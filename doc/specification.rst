@@ -37,12 +37,14 @@ epoch, and reads the records from the 8-bit record port.
 
 The chip is one flat level. ``tca_chip`` holds the 68 pad cells and
 ``tca_core``, which holds all units. The parameter ``LANES`` of ``tca_core``
-sets the size. It is 4 in this part, and values from 3 to 5 are accepted. Each
+sets the size. It is 3 in this part, and values from 3 to 5 are accepted. Each
 lane serves three channels, which gives ``3 * LANES`` channels.
 
-The units are listed below with their first size estimates. The estimates
-count IHP cells with scan flops and are replaced by the figures of the first
-synthesis.
+The units are listed below with their cell counts in the synthesized netlist
+of run place-i1 (commit 991bea2), which replaced the first estimates of about
+8,000 cells a lane. Counts are IHP cells with scan flops, buffers and tie
+cells included. Units below 2,000 cells are merged into ``tca_core`` by
+synthesis and are counted there.
 
 .. list-table::
    :header-rows: 1
@@ -50,38 +52,33 @@ synthesis.
 
    * - Unit
      - Job
-     - Cells (estimate)
-   * - ``tca_sample_cdc``
-     - capture of both bands on ``smp_clk``, asynchronous FIFO into ``clk``
-     - 300
-   * - ``tca_timebase``
-     - cadence counter, sample count and epoch counter
-     - 200
+     - Cells
    * - ``tca_lane`` (x ``LANES``)
      - three channels in turn with carrier NCO and wipe-off, code NCO with four
        LFSRs (``tca_lfsr``), early, prompt and late pilot and prompt data
-       accumulators, secondary-code search (``tca_search``)
-     - 6,000 each
+       accumulators, secondary-code search (``tca_search``, 7,600 cells of
+       the lane)
+     - 24,400 to 24,800 each
    * - ``tca_loop_engine``
      - CORDIC (``tca_cordic``), divider (``tca_divider``), two multipliers
        (``tca_multiplier``), PLL, FLL assist, DLL, bit and lock detection,
        loop state of all channels
-     - 4,500
-   * - ``tca_formatter``
-     - record assembly, two record banks used in turn, record port
-     - 900
-   * - ``tca_spi``, ``tca_regs``
-     - SPI slave, register file, configuration bus to the lanes and the engine
-     - 1,200
-   * - ``tca_mbist`` (x ``LANES`` + 1)
-     - March C- engine for one pair of SRAMs
-     - 250 each
-   * - wrappers
-     - ``tca_sram_512x32``, ``tca_sram_256x32``, ``tca_clock_gate``,
-       ``tca_sync``, ``tca_reset_sync``
-     - 200
+     - 12,200
+   * - ``tca_core`` and merged units
+     - sample crossing and time base (``tca_sample_cdc``, ``tca_timebase``),
+       formatter with its two record banks (``tca_formatter``), SPI slave and
+       register file (``tca_spi``, ``tca_regs``), ``LANES`` + 1 March C-
+       engines (``tca_mbist``), memory wrappers, clock gates and
+       synchronizers
+     - 3,700
+   * - ``tca_chip``
+     - pad cells
+     - 68
 
-The total is about 32,500 cells for four lanes.
+The total is 128,760 cells for three lanes, or about 120,000 logic cells
+without buffers and tie cells (119,600 in run place-i1). The planned size is
+240,000 cells, twice that count, which leaves room for the scan, clock tree
+and repair buffers that the layout adds.
 
 The data flows from west to east. The sample crossing delivers one sample to
 all lanes every third ``clk`` cycle. Each lane correlates its three channels

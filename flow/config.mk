@@ -53,7 +53,12 @@ export DONT_BUFFER_PORTS       = 1
 # Floorplan, pads and macros
 # ----------------------------------------------------------------------------
 
+# The outline is fixed at the size that the three-lane netlist of run
+# place-i1 gave at 53% utilization; the floorplan reports the utilization
+# that the netlist reaches in it
 export CORE_UTILIZATION = 53
+export CORE_WIDTH       = 2221.44
+export CORE_HEIGHT      = 2222.64
 export FOOTPRINT_TCL    = $(FLOW_DIR)/scripts/pads.tcl
 export MAKE_TRACKS      = $(FLOW_DIR)/scripts/tracks.tcl
 export PDN_TCL          = $(FLOW_DIR)/scripts/pdn.tcl

@@ -52,8 +52,10 @@ check-skew:
 # Core utilization
 # ----------------------------------------------------------------------------
 
-UTIL_DB    ?= $(RESULTS)/3_place.odb
-UTIL_LIMIT ?=
+# The netlist in the outline at floorplan, taps included, before placement
+# adds buffers; the outline allows 53% and 2 points for late RTL changes
+UTIL_DB    ?= $(RESULTS)/2_floorplan.odb
+UTIL_LIMIT ?= 55
 
 check-utilization:
 	UTIL_DB=$(UTIL_DB) UTIL_LIMIT=$(UTIL_LIMIT) \

@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Planned size: twice the estimate of 120,000 logic cells at three lanes,
+# which replaced the first estimate of 32,000 once the full RTL was counted
+cells = 240000
 
 [limits]
 ir_drop_pct = 2.0
@@ -122,3 +124,10 @@ min = 995
 [[goal]]
 figure = "bench_max_loop_closure_cycles"
 max = 40
+
+# Outline at 53% core utilization: the square die of about 2,948 um that the
+# three-lane netlist gives, fixed from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+min = 8520000
+max = 8870000
