@@ -103,12 +103,15 @@ SPI shift reset   ``spi_cs_n`` high                    100 ns           SPI bit 
 ================  ===================================  ===============  ===================================
 
 The chip reset is 200 ns so that its release reaches every domain through its
-two-stage synchronizer: four ``smp_clk`` periods of 24.4 ns and four ``clk``
-periods, with margin. The sample and core resets are bits written over SPI. They
+synchronizers: four ``smp_clk`` periods of 24.4 ns and six ``clk`` periods for
+the chip, core and unit stages, 146.6 ns in all, with margin. The sample
+and core resets are bits written over SPI. They
 take effect two ``clk`` cycles after the write completes in the core domain and
 stay asserted until the host writes the bit back to 0, which takes at least one
 further SPI transfer (over 2.8 us at 20 MHz). That is longer than every pipeline,
-FIFO and handshake that they clear.
+FIFO and handshake that they clear. The core reset ends in the lanes, the loop
+engine and the formatter four ``clk`` cycles after the write of 0 completes, and
+the sample reset ends two cycles of each clock after it.
 
 2.2 Behaviour in reset
 ----------------------

@@ -272,7 +272,11 @@ The energy update uses the same schedule behind a pipelined squarer.
 -------------
 
 Each channel has a dump holding register, and a round-robin arbiter passes the
-dumps to the engine. The engine runs four vectors of each dump through one
+dumps to the engine. A lane presents one held dump at a time, with its valid and
+channel select in flops, and keeps it until the arbiter's grant arrives. The
+grant is a flop as well, and the engine takes the dump in the cycle in which the
+grant is high, so no combinational path runs from a lane through the engine back
+into a lane. The engine runs four vectors of each dump through one
 pipelined CORDIC with 16 iterations in 8 stages. These are the pilot prompt for
 the PLL, the data prompt for the FLL and bit detection, and the early and late
 sums for the DLL. The normalized DLL discriminator uses a divider pipelined at
@@ -301,30 +305,30 @@ sample on the new words. The budget is listed below.
    * - lane pipeline up to the accumulator dump
      - 5
      - 5
-   * - dump holding register, arbiter, engine input register
-     - 2
-     - 7
+   * - dump holding register, registered grant, engine input register
+     - 3
+     - 8
    * - CORDIC input register
      - 1
-     - 8
+     - 9
    * - CORDIC in 8 stages, four vectors issued back to back
      - 11
-     - 19
+     - 20
    * - sum and difference of the early and late magnitudes, divider in
        6 stages
      - 7
-     - 26
+     - 27
    * - DLL gain on the code-side multiplier (2 stages)
      - 2
-     - 28
+     - 29
    * - code rate word with carrier aiding
      - 1
-     - 29
+     - 30
    * - write-back registers into the lane
      - 2
-     - 31
+     - 32
    * - wait for the channel's slot
-     - 2
+     - 1
      - 33
 
 The secondary-code wipe-off lies in lane stage 4, inside this budget. Both ends
@@ -334,9 +338,10 @@ number of samples.
 Without contention, the new words take effect exactly 11 samples (33 cycles)
 after the dump's last sample. This leaves 7 cycles against the bound of 40.
 Each dump that the arbiter serves ahead of a channel delays its write-back by
-four cycles, so with k channels ahead the new words take effect within
-33 + 4k cycles. For 12 channels ending an integration on one sample the last
-closes within 77 cycles, and for 15 channels within 89 cycles. The record
+four cycles, so with k channels ahead the write-back arrives 32 + 4k cycles
+after the dump's last sample and the new words take effect within 34 + 4k
+cycles. For 12 channels ending an integration on one sample the last closes
+within 78 cycles, and for 15 channels within 90 cycles. The record
 gives the latency of each channel's latest loop update (interface
 specification, section 7).
 

@@ -75,6 +75,60 @@ module tca_core #(
         .rst_n_out (rst_smp_n)
     );
 
+    // Unit resets
+    // Each unit has its own release stage, placed among its flops, so that
+    // recovery and removal stay local and the central synchronizers drive
+    // only these stages. The sample crossing keeps rst_fifo_n and rst_smp_n,
+    // and the lane stages are in g_lane.
+    logic rst_timebase_n;
+    logic rst_spi_n;
+    logic rst_regs_n;
+    logic rst_engine_n;
+    logic rst_formatter_n;
+    logic rst_formatter_cfg_n;
+
+    tca_reset_sync u_rst_timebase (
+        .clk       (clk),
+        .arst_n    (rst_chip_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_timebase_n)
+    );
+
+    tca_reset_sync u_rst_spi (
+        .clk       (clk),
+        .arst_n    (rst_chip_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_spi_n)
+    );
+
+    tca_reset_sync u_rst_regs (
+        .clk       (clk),
+        .arst_n    (rst_chip_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_regs_n)
+    );
+
+    tca_reset_sync u_rst_engine (
+        .clk       (clk),
+        .arst_n    (rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_engine_n)
+    );
+
+    tca_reset_sync u_rst_formatter (
+        .clk       (clk),
+        .arst_n    (rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_formatter_n)
+    );
+
+    tca_reset_sync u_rst_formatter_cfg (
+        .clk       (clk),
+        .arst_n    (rst_chip_n),
+        .test_mode (test_mode),
+        .rst_n_out (rst_formatter_cfg_n)
+    );
+
     // ------------------------------------------------------------------------
     // Time base and sample crossing
     // ------------------------------------------------------------------------
@@ -97,7 +151,7 @@ module tca_core #(
         .LANES (LANES)
     ) u_timebase (
         .clk          (clk),
-        .rst_n        (rst_chip_n),
+        .rst_n        (rst_timebase_n),
         .epoch_length (epoch_length),
         .read_slot    (read_slot),
         .resume_slot  (resume_slot),
@@ -140,7 +194,7 @@ module tca_core #(
 
     tca_spi u_spi (
         .clk        (clk),
-        .rst_n      (rst_chip_n),
+        .rst_n      (rst_spi_n),
         .test_mode  (test_mode),
         .spi_sclk   (spi_sclk),
         .spi_cs_n   (spi_cs_n),
@@ -181,7 +235,7 @@ module tca_core #(
         .LANES (LANES)
     ) u_regs (
         .clk            (clk),
-        .rst_n          (rst_chip_n),
+        .rst_n          (rst_regs_n),
         .scan_en        (scan_en),
         .req_valid      (req_valid),
         .req_write      (req_write),
@@ -255,8 +309,8 @@ module tca_core #(
     logic [15:0] lane_cfg_addr;
     logic [31:0] lane_cfg_wdata;
 
-    always_ff @(posedge clk or negedge rst_chip_n) begin
-        if (!rst_chip_n) begin
+    always_ff @(posedge clk or negedge rst_regs_n) begin
+        if (!rst_regs_n) begin
             lane_cfg_wr    <= 1'b0;
             lane_cfg_rd    <= 1'b0;
             lane_cfg_addr  <= 16'd0;
@@ -270,12 +324,29 @@ module tca_core #(
     end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic rst_lane_n;
+        logic rst_lane_cfg_n;
+
+        tca_reset_sync u_rst_lane (
+            .clk       (clk),
+            .arst_n    (rst_core_n),
+            .test_mode (test_mode),
+            .rst_n_out (rst_lane_n)
+        );
+
+        tca_reset_sync u_rst_lane_cfg (
+            .clk       (clk),
+            .arst_n    (rst_chip_n),
+            .test_mode (test_mode),
+            .rst_n_out (rst_lane_cfg_n)
+        );
+
         tca_lane #(
             .LANE (lane)
         ) u_lane (
             .clk              (clk),
-            .rst_cfg_n        (rst_chip_n),
-            .rst_n            (rst_core_n),
+            .rst_cfg_n        (rst_lane_cfg_n),
+            .rst_n            (rst_lane_n),
             .scan_en          (scan_en),
             .smp_valid        (smp_valid),
             .smp_data         (smp_data),
@@ -330,7 +401,7 @@ module tca_core #(
         .LANES (LANES)
     ) u_loop_engine (
         .clk              (clk),
-        .rst_n            (rst_core_n),
+        .rst_n            (rst_engine_n),
         .gain_kp          (gain_kp),
         .gain_ki          (gain_ki),
         .gain_kf          (gain_kf),
@@ -366,8 +437,8 @@ module tca_core #(
         .LANES (LANES)
     ) u_formatter (
         .clk          (clk),
-        .rst_cfg_n    (rst_chip_n),
-        .rst_n        (rst_core_n),
+        .rst_cfg_n    (rst_formatter_cfg_n),
+        .rst_n        (rst_formatter_n),
         .mp_phase     (mp_phase),
         .epoch_end    (epoch_end),
         .bist_active  (bist_active),

@@ -26,9 +26,9 @@ module tca_lane_dump #(
     logic [2:0][127:0] hold_data;
     logic [2:0]        hold_gen;
     logic [2:0]        hold_pilot_valid;
+    logic [2:0]        hold_valid_next;
     logic [1:0]        last_channel;
-    logic              locked;
-    logic [1:0]        locked_channel;
+    logic [1:0]        last_channel_next;
     logic [1:0]        pick;
     logic [1:0]        select;
     logic              transfer;
@@ -75,49 +75,57 @@ module tca_lane_dump #(
     // Round-robin output
     // ------------------------------------------------------------------------
 
+    // The engine's grant comes from a flop and the dump is taken in the cycle
+    // it is high. dump_valid and select are therefore registers, chosen from
+    // the next holding state, and a presented dump stays selected until it
+    // is taken.
+    assign transfer = dump_valid && dump_ready;
+
+    always_comb begin
+        hold_valid_next   = hold_valid;
+        last_channel_next = last_channel;
+        if (transfer) begin
+            hold_valid_next[select] = 1'b0;
+            last_channel_next       = select;
+        end
+        if (load) begin
+            hold_valid_next[load_channel] = 1'b1;
+        end
+    end
+
     always_comb begin
         pick = 2'd0;
         for (int step = 3; step >= 1; step--) begin
             logic [2:0] channel;
-            channel = {1'b0, last_channel} + 3'(step);
+            channel = {1'b0, last_channel_next} + 3'(step);
             if (channel >= 3'd3) begin
                 channel = channel - 3'd3;
             end
-            if (hold_valid[channel[1:0]]) begin
+            if (hold_valid_next[channel[1:0]]) begin
                 pick = channel[1:0];
             end
         end
     end
 
-    // A presented dump stays selected until the engine takes it
-    assign select   = locked ? locked_channel : pick;
-    assign transfer = dump_valid && dump_ready;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid   <= 3'd0;
+            last_channel <= 2'd2;
+            dump_valid   <= 1'b0;
+            select       <= 2'd0;
+        end else begin
+            hold_valid   <= hold_valid_next;
+            last_channel <= last_channel_next;
+            if (!dump_valid || transfer) begin
+                dump_valid <= (hold_valid_next != 3'd0);
+                select     <= pick;
+            end
+        end
+    end
 
-    assign dump_valid       = (hold_valid != 3'd0);
     assign dump_channel     = 4'(3 * LANE) + {2'd0, select};
     assign dump_gen         = hold_gen[select];
     assign dump_pilot_valid = hold_pilot_valid[select];
     assign dump_data        = hold_data[select];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_valid     <= 3'd0;
-            last_channel   <= 2'd2;
-            locked         <= 1'b0;
-            locked_channel <= 2'd0;
-        end else begin
-            if (transfer) begin
-                hold_valid[select] <= 1'b0;
-                last_channel       <= select;
-                locked             <= 1'b0;
-            end else if (dump_valid) begin
-                locked         <= 1'b1;
-                locked_channel <= select;
-            end
-            if (load) begin
-                hold_valid[load_channel] <= 1'b1;
-            end
-        end
-    end
 
 endmodule

@@ -76,12 +76,12 @@ module tca_loop_engine #(
     // Round-robin arbiter
     // ------------------------------------------------------------------------
 
-    logic             engine_on;
-    logic             engine_free;
+    logic             engine_free_next;
     logic [LANES-1:0] last_grant;
     logic [LANES-1:0] priority_mask;
     logic [LANES-1:0] upper_request;
     logic [LANES-1:0] request;
+    logic [LANES-1:0] grant_next;
     logic [LANES-1:0] grant;
     logic             accept;
 
@@ -89,18 +89,21 @@ module tca_loop_engine #(
     assign priority_mask = ~((last_grant << 1) - LANES'(1));
     assign upper_request = dump_valid & priority_mask;
     assign request       = (upper_request != '0) ? upper_request : dump_valid;
-    assign grant         = request & (~request + LANES'(1));
+    assign grant_next    = request & (~request + LANES'(1));
 
-    assign engine_free = engine_on & ~(stage[1] | stage[2] | stage[3]);
-    assign dump_ready  = grant & {LANES{engine_free}};
-    assign accept      = engine_free & (dump_valid != '0);
+    // The grant is a register, so no path runs from a lane through the
+    // arbiter back into the lanes. A lane holds its dump until the grant
+    // comes, and the dump is taken in the cycle that the grant is high.
+    assign accept           = (grant != '0);
+    assign engine_free_next = ~(accept | stage[1] | stage[2]);
+    assign dump_ready       = grant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            engine_on  <= 1'b0;
+            grant      <= '0;
             last_grant <= LANES'(1) << (LANES - 1);
         end else begin
-            engine_on <= 1'b1;
+            grant <= grant_next & {LANES{engine_free_next}};
             if (accept) begin
                 last_grant <= grant;
             end

@@ -68,10 +68,10 @@ reason = "the synchronized chip reset and the sample soft reset from the registe
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core.u_rst_chip.sync_stage2"]
+from   = ["u_core.u_rst_spi.sync_stage2"]
 to     = ["u_core.u_spi.*", "spi_miso"]
 modes  = ["func"]
-reason = "the chip reset reaches the SPI registers and the spi_miso driver without a synchronizer; it is released while spi_cs_n is high, so spi_sclk is stopped then, and its first edge comes at least 100 ns after rst_n rises"
+reason = "the SPI unit's stage of the chip reset reaches the SPI registers and the spi_miso driver without a synchronizer on spi_sclk; it is released while spi_cs_n is high, so spi_sclk is stopped then, and its first edge comes at least 100 ns after rst_n rises"
 
 [[crossing]]
 scheme = "static"
