@@ -5,3 +5,4 @@ place-r2,599725f,2026-12-23,detailed placement,3,-13.181,-22919.3,,,,,145685,run
 place-b3,122be74,2026-12-23,global route,3,-13.343,-22904.8,,0,,,,runs/place-b3.rst
 place-t1,3f4bdcb,2026-12-24,global route,3,-2.736,-1131.8,,0,,,150624,runs/place-t1.rst
 place-i1,991bea2,2026-12-24,global route,3,-0.094,-1.08,,0,,,140145,runs/place-i1.rst
+place-f1,5ae79ef,2026-12-24,global route,3,-0.186,-0.594,,0,,3118176,140412,runs/place-f1.rst
