@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile: TUMUT-TCA flow from synthesis to placement
+# Makefile: TUMUT-TCA flow from synthesis to GDS and hand-off views
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -27,11 +27,22 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 SCRIPTS = flow/scripts
 COMMON  = flow/config.mk $(SCRIPTS)/open.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan place place-report check-floorplan clean-flow FORCE
+# Timing models are written one corner to a session, because a session with
+# several corners gives the fast model the slow clock-to-output delays
+ABSTRACT_CORNERS = slow typ fast
+
+.PHONY: synth floorplan place cts grt route final gds abstract handoff stage-timing
+.PHONY: place-report check-floorplan clean-flow FORCE
 
 synth:     $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
+cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
+route:     $(RESULTS)/5_2_drt.odb
+final:     $(RESULTS)/6_final.odb
+gds:       $(RESULTS)/6_final.gds
+abstract:  $(foreach corner,$(ABSTRACT_CORNERS),$(RESULTS)/tca_chip_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -137,6 +148,116 @@ $(STAMPS)/3_4_detail_place: $(STAMPS)/3_3_resize $(SCRIPTS)/detail_place.tcl $(C
 	$(update_stamp)
 $(RESULTS)/3_place.odb: $(STAMPS)/3_4_detail_place | $(RESULTS)/3_3_resize.odb
 	$(call run_stage,3_4_detail_place,detail_place)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/4_1_cts: $(STAMPS)/3_4_detail_place $(SCRIPTS)/clock_tree.tcl $(COMMON) FORCE
+	$(update_stamp)
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts | $(RESULTS)/3_place.odb
+	$(call run_stage,4_1_cts,clock_tree)
+
+$(STAMPS)/4_2_repair: $(STAMPS)/4_1_cts $(SCRIPTS)/cts_repair.tcl $(COMMON) FORCE
+	$(update_stamp)
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_2_repair | $(RESULTS)/4_1_cts.odb
+	$(call run_stage,4_2_repair,cts_repair)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/5_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+	$(update_stamp)
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(RESULTS)/4_cts.odb
+	$(call run_stage,5_1_grt,global_route)
+
+$(STAMPS)/5_2_drt: $(STAMPS)/5_1_grt $(SCRIPTS)/detail_route.tcl $(COMMON) FORCE
+	$(update_stamp)
+$(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
+	$(call run_stage,5_2_drt,detail_route)
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
+$(STAMPS)/6_1_final: $(STAMPS)/5_2_drt $(SCRIPTS)/final.tcl $(COMMON) FORCE
+	$(update_stamp)
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
+	$(call run_stage,6_1_final,final)
+
+# The stock merge streams the DEF with the kit's cells, pads and SRAMs. The
+# kit's seal ring and the fill then go into the top cell. The seal ring
+# script wants PDK and KLAYOUT_PATH set.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(STAMPS)/6_2_gds: $(STAMPS)/6_1_final $(SCRIPTS)/fill.py FORCE
+	$(update_stamp)
+$(RESULTS)/6_final.gds: $(STAMPS)/6_2_gds | $(RESULTS)/6_final.def
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(ORFS) do-klayout_tech do-klayout do-gds-merged > $(LOGS)/6_2_gds.log; \
+	die=$$(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units; exit}' $(RESULTS)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_1_sealed.gds \
+	    -rd width=$$die -rd height=$$die >> $(LOGS)/6_2_gds.log 2>&1; \
+	klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
+	    -rd output=$@ 2>&1 | tee -a $(LOGS)/6_2_gds.log; \
+	echo "6_2_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/tca_chip.lef: $(RESULTS)/6_final.odb
+
+# Liberty timing models, one corner to a session
+$(STAMPS)/6_3_abstract: $(STAMPS)/6_1_final $(SCRIPTS)/abstract.tcl FORCE
+	$(update_stamp)
+$(RESULTS)/tca_chip_%.lib: export ABSTRACT_CORNER = $*
+$(RESULTS)/tca_chip_%.lib: $(STAMPS)/6_3_abstract | $(RESULTS)/6_final.odb
+	$(call run_stage,6_3_abstract_$*,abstract)
+
+# ----------------------------------------------------------------------------
+# Stage timing
+# ----------------------------------------------------------------------------
+
+# Each finished stage at each corner in a session of its own, since the
+# stages' own sessions hold both corners and mix them on mp_clk
+TIMING_STAGES = 4_1_cts:4_1_cts.odb:placement 4_2_repair:4_cts.odb:placement \
+                5_1_grt:5_1_grt.odb:global_route 6_1_final:6_final.odb:spef
+
+.PHONY: stage-timing
+stage-timing:
+	@for entry in $(TIMING_STAGES); do \
+	    IFS=: read -r stage odb parasitics <<< "$$entry"; \
+	    if [ ! -f $(RESULTS)/$$odb ]; then echo "$$stage: not reached"; continue; fi; \
+	    for corner in slow fast; do \
+	        (cd $(BUILD) && TIMING_CORNER=$$corner TIMING_STAGE=$$stage TIMING_ODB=$$odb \
+	            TIMING_PARASITICS=$$parasitics FLOW_VARS=$(VARS) \
+	            openroad -no_init -threads 2 -exit $(CURDIR)/$(SCRIPTS)/stage_timing.tcl \
+	            > $(LOGS)/$${stage}_timing_$$corner.log 2>&1) & \
+	    done; \
+	    wait; \
+	    for corner in slow fast; do sed -n 1,4p $(REPORTS)/$${stage}_$$corner.rpt; done; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF = $(CURDIR)/build/handoff
+
+handoff: gds abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tca_chip.gds
+	cp $(RESULTS)/tca_chip.lef $(HANDOFF)/tca_chip.lef
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tca_chip.v
+	cp flow/sdc/func.sdc $(HANDOFF)/tca_chip_func.sdc
+	cp flow/sdc/shift.sdc $(HANDOFF)/tca_chip_shift.sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	    cp $(RESULTS)/tca_chip_$$corner.lib $(HANDOFF)/tca_chip_$$corner.lib; \
+	    cp $(RESULTS)/6_final_$$corner.spef $(HANDOFF)/tca_chip_$$corner.spef; \
+	done
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Placement report and checks

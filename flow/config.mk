@@ -90,9 +90,80 @@ export SCAN_CHAINS                        = 4
 export LOCKUP_LATCH                       = sg13g2_dllrq_1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on the clock nets too, so no sink
+# cluster is larger. The clk trunk has a buffer every trunk pitch from the
+# pad to the core centre, and the record port branch is built of the same
+# buffer after the tree.
+export CLOCK_TRUNK_BUFFER         = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH          = 300
+export CLOCK_BRANCH_BUFFER        = sg13g2_buf_16
+export CTS_BUF_LIST               = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER            = sg13g2_buf_8
+export CTS_CLUSTER_SIZE           = 8
+export CTS_CLUSTER_DIAMETER       = 60
+export CTS_MACRO_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE           = 100
+
+# Buffers ahead of each early group of clk sinks bring its median arrival
+# to the latest group's, within the tolerance in ns
+export CLOCK_BALANCE_BUFFER    = sg13g2_buf_2
+export CLOCK_BALANCE_TOLERANCE = 0.05
+
+# Distance in um from the record port branch to the tree buffer that feeds it
+export CLOCK_BRANCH_REACH = 500
+
+# Free sites on each side of a clock buffer while it is legalized
+export CLOCK_BUFFER_PADDING = 2
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The stages after the tree read the constraints again with the tree built
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# Setup repair after the tree and at global route runs in rounds within a
+# time budget in minutes. A round makes up to REPAIR_PASSES moves on one
+# endpoint and REPAIR_ITERATIONS in all, then one on each further endpoint
+# of the TNS_END_PERCENT share. Hold is repaired at both corners with a
+# margin, since 0.03 ns left no slack at sign-off.
+export CTS_REPAIR_MINUTES  = 20
+export GRT_REPAIR_MINUTES  = 10
+export REPAIR_ITERATIONS   = 1000
+export REPAIR_PASSES       = 50
+export HOLD_SLACK_MARGIN   = 0.1
+export HOLD_BUFFER_PERCENT = 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_DIR)/scripts/fastroute.tcl
+
+# Diodes beside the SRAM pins, whose LEF has no antenna values
+export SRAM_DIODE_CELL   = sg13g2_antennanp
+export SRAM_DIODE_OFFSET = 5
+
+export GRT_CONGESTION_ITERATIONS    = 50
+export GRT_ANTENNA_ITERATIONS       = 5
+export GRT_ANTENNA_MARGIN           = 20
+export DRT_ANTENNA_ITERATIONS       = 1
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Plain fill cells only: the kit's decap cells break M1.b beside some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules are nominal. The slow and fast parasitics scale
+# every capacitance by the spread that sign-off applies to those rules.
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_TYP  = 1.0
+export RC_SCALE_FAST = 0.88

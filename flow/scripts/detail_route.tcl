@@ -1,0 +1,67 @@
+# ============================================================================
+# detail_route.tcl: fill cells, detailed routing and antenna repair
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+open_tree_stage 5_1_grt.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only: the kit's decap cells break M1.b beside some
+# neighbours. Placed before routing, the fill cells are routed around.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_options [list \
+    -output_drc  $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+set start [clock seconds]
+detailed_route {*}$route_options
+puts [format "Detailed route: %d s" [expr {[clock seconds] - $start}]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# A diode needs a free site beside the gate, so the fill cells give way
+# while the diodes go in and come back after. Each round reroutes the nets
+# that changed.
+set round 0
+while {[check_antennas] && $round < $::env(DRT_ANTENNA_ITERATIONS)} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    detailed_route {*}$route_options
+    incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.log
+
+# New diodes and fill join the supply nets
+global_connect
+
+if {![design_is_routed]} {
+    utl::error FLW 601 "The design has unrouted nets after detailed routing."
+}
+report_design_area
+
+# Timing on the routed wires, extracted at the kit's nominal rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_timing_report 5_2_drt
+
+save_stage 5_2_drt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_drt.sdc
