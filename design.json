@@ -66,16 +66,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=virus",
-      "+test=closure",
-      "+test=epoch",
-      "+test=handover",
       "+test=search",
-      "+test=spi",
-      "+test=resets",
-      "+test=bist",
-      "+test=codes",
-      "+test=fifo"
+      "+test=handover",
+      "+test=epoch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,7 +36,7 @@ when performance is reduced. The findings are listed below.
        ``spi_cs_n``, with its release timed as recovery. The held registers and
        the toggle are reset by the chip reset only. A minimum ``spi_cs_n`` high
        time is given.
-     - bench runs ``spi`` and ``resets``
+     - bench behaviours spi and resets (epoch, search and workload runs)
    * - R2 Hand-over values do not reach the loops
      - After a hand-over at 2.5 kHz Doppler the frequency integrator kept the
        previous signal's value, and the enable took effect tens of samples away
@@ -58,7 +58,7 @@ when performance is reduced. The findings are listed below.
      - high
      - Each XA register has a loaded short-cycle count, 8190 for L5 and off for
        E5.
-     - bench run ``codes``
+     - bench behaviour codes (handover run)
    * - R5 Epoch strobe latency moves
      - A core reset or a re-prime restarted only part of the epoch count, read
        cadence and divider, and each later strobe moved by one ``clk`` cycle.
@@ -88,20 +88,21 @@ when performance is reduced. The findings are listed below.
      - BIST is accepted only with the formatter and search idle, blocks starts
        and epochs, and the wrapper idles both ports around each change of
        ``A_BIST_EN``.
-     - bench run ``bist``
+     - bench behaviour bist (epoch run)
    * - R9 Loop engine contention bound
      - An iterative divider and one shared multiplier were busy six and five
        cycles per dump, so the twelfth aligned channel closed at 100 cycles.
      - medium
      - The divider is pipelined and the filters use two multipliers. Each
-       resource is used four times per dump, and the bound is 33 + 4k cycles.
-     - bench run ``closure``
+       resource is used four times per dump, and the bound is 34 + 4k cycles
+       with the registered grant.
+     - bench behaviour closure, contention case (epoch run)
    * - R10 Early and late spacing
      - Early and late a full chip from prompt leave the normalized
        discriminator without a linear region.
      - low
      - The code NCO places early and late half a chip from prompt.
-     - bench run ``closure``, DLL words against the model
+     - bench runs workload and search, DLL words against the model
    * - R11 SRAM strips do not fit the core
      - Four 512x32 macros abreast with halos and a central channel are wider
        than the core that 53% utilization gives, and three or five lanes fit no
@@ -118,7 +119,7 @@ when performance is reduced. The findings are listed below.
      - high
      - The virus uses the shortest legal code period and epoch, and each window
        of its stopping rule spans at least one epoch.
-     - bench run ``virus``
+     - bench behaviour virus (epoch run)
    * - R13 Search read-modify-write against SRAM read time
      - The macro's slow-corner clock-to-output left about 1.7 ns for a sign and
        a 16-bit add, and three cycles per entry needed 1,080 cycles for three
@@ -148,7 +149,8 @@ when performance is reduced. The findings are listed below.
      - medium
      - A read is fetched at its last address bit and answered with a toggle and
        held data.
-     - bench run ``spi``
+     - bench behaviour spi, read-back of every register class (epoch and
+       search runs)
    * - S1 Energies saturate during long tracking
      - During long tracking of a strong signal the energy words reach full
        scale, after which the energies no longer tell the phases apart.
@@ -178,7 +180,7 @@ when performance is reduced. The findings are listed below.
        drop samples.
      - high
      - The FIFO has 16 entries and primes at four.
-     - bench run ``fifo``
+     - bench behaviour fifo, twelve sample clock phases (epoch run)
    * - S5 A late hand-over starts an epoch later
      - A start written after its sample had passed in the epoch count was
        matched one epoch later, and the handed-over code phase was then wrong.
@@ -186,12 +188,12 @@ when performance is reduced. The findings are listed below.
      - The start is matched against the free-running 32-bit ``SAMPLE_COUNT``,
        and a start less than 16 samples ahead is refused with the state
        ``late``.
-     - bench run ``handover``
+     - bench behaviour late starts (search run)
    * - S6 Falling-edge registers at the end of a chain lose a bit
      - A falling-edge flop after rising-edge flops of the same shift clock
        takes the bit in the same cycle, so the chain is one bit short.
      - high
      - The falling-edge record port registers stand at the head of a chain
        that does not start with ``smp_clk`` or ``spi_sclk`` flops.
-     - scan shift simulation through every chain on the final netlist, not
-       built yet
+     - ``check-scan``, scan shift simulation through every chain, which fails
+       when the falling-edge registers end a chain

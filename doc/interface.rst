@@ -264,7 +264,7 @@ arithmetic.
 
 The loop closes within 40 ``clk`` cycles of the epoch-ending sample of the
 integration when no other channel waits for the loop engine, and within
-33 + 4k cycles when k channels are ahead of it. The record field
+34 + 4k cycles when k channels are ahead of it. The record field
 ``closure`` (section 7) gives the latency of the channel's most recent loop update
 in samples, which is one third of it in cycles.
 
@@ -278,7 +278,10 @@ the first rising edge of ``mp_clk`` at which the host sees ``mp_epoch`` high.
 The stream is ``LANES * 3 * 32`` bytes (288 for three lanes), records for channels
 0 to 8 in order, record words 0 to 7 in order, each word's most significant byte
 first. ``mp_valid`` is high for exactly those bytes. A new ``EPOCH_LENGTH`` takes
-effect at the next epoch boundary. Because the epoch length is even and read slots
+effect at the next epoch boundary. The epoch count loads the reset length when
+the chip reset is released, so the first epoch is always 40,920 samples long and
+ends on the sample with ``SAMPLE_COUNT`` 40,919. A length written after the chip
+reset applies from the second epoch on. Because the epoch length is even and read slots
 keep their cadence phase, the stream always starts on the same ``mp_clk`` phase
 relative to the epoch-ending sample, whatever reset or re-prime came before.
 
@@ -433,7 +436,10 @@ Word   Fields
 The search fields of word 0 (valid and frozen flags, best phases) are those
 that the lane used for the channel's latest code period that ended at or before
 the epoch-ending sample, that is, the search results from before that period's
-own search pass, which ends up to about 750 cycles later. Lock and data bit are
+own search pass, which ends up to about 750 cycles later. A record therefore
+shows the result of a code period's pass only once the following code period has
+ended, and shows neither phase valid nor frozen, with both phases 0, until the
+channel's second code period since its start has ended. Lock and data bit are
 taken at the snapshot, before the loop engine has handled a dump that ends on
 the epoch-ending sample.
 

@@ -95,17 +95,23 @@ def quantize(values):
 
 
 def synthesize(count, satellites, noise, rng, hold=1):
-    """12-bit sample codes of both bands."""
+    """12-bit sample codes of both bands.
+
+    ``noise`` and ``hold`` are one value for both bands or a pair, band A
+    first. Noise is drawn once per ``hold`` samples.
+    """
+    noises = noise if isinstance(noise, tuple) else (noise, noise)
+    holds = hold if isinstance(hold, tuple) else (hold, hold)
     fields = []
     for band in (BAND_A, BAND_B):
         signal = np.zeros(count, dtype=np.complex128)
         for sat in satellites:
             if sat.band == band:
                 signal += sat.baseband(count)
-        if noise > 0:
-            draws = -(-count // hold)
-            n_i = np.repeat(rng.normal(0.0, noise, draws), hold)[:count]
-            n_q = np.repeat(rng.normal(0.0, noise, draws), hold)[:count]
+        if noises[band] > 0:
+            draws = -(-count // holds[band])
+            n_i = np.repeat(rng.normal(0.0, noises[band], draws), holds[band])[:count]
+            n_q = np.repeat(rng.normal(0.0, noises[band], draws), holds[band])[:count]
             signal = signal + n_i + 1j * n_q
         fields.append(quantize(signal.real))
         fields.append(quantize(signal.imag))
@@ -238,6 +244,9 @@ def write_case(case):
         ("lock_threshold", st.lock_threshold),
         ("channels",       len({run["channel"] for run in case.runs})),
     ]
+    for channel, (pilot_phase, data_phase) in sorted(getattr(case, "expected", {}).items()):
+        meta.append((f"pilot_phase_{channel}", pilot_phase))
+        meta.append((f"data_phase_{channel}", data_phase))
     (folder / "meta.txt").write_text("".join(f"{key} {value}\n" for key, value in meta))
 
     writes = list(case.settings)
@@ -254,13 +263,21 @@ def write_case(case):
     lines = []
     for d in case.dumps:
         v = d.values
-        lines.append(f"{d.channel:02x}{d.end:08x}{d.flags:02x}{v['PI'] & 0xFFFF:04x}"
+        flags = d.flags | (data_bit(v) << 3)
+        lines.append(f"{d.channel:02x}{d.end:08x}{flags:02x}{v['PI'] & 0xFFFF:04x}"
                      f"{v['PQ'] & 0xFFFF:04x}{d.carrier:08x}{d.code:08x}")
     _write_hex(folder / "dumps.hex", lines, 36)
 
     lines = [f"{p.channel:02x}{p.end:08x}{p.best_pilot:02x}{p.flags:02x}{p.best_data:02x}"
              for p in case.periods]
     _write_hex(folder / "search.hex", lines, 16)
+
+
+def data_bit(values):
+    """Data bit that the loop engine detects from a dump."""
+    ap, _ = model.cordic(values["PI"], values["PQ"])
+    ad, _ = model.cordic(values["DI"], values["DQ"])
+    return 1 if model.s16(ad - ap) > 0 else 0
 
 
 def _write_hex(path, lines, end_width):
@@ -410,24 +427,16 @@ def case_handover():
 
 
 def case_contention():
-    rng = np.random.default_rng(303)
+    # The virus hand-over words with every channel started on one sample:
+    # equal code lengths, rates and code phases, and no code aiding or DLL
+    # gain, keep every dump on one sample
     start = lead(model.CHANNELS)
-    sats = []
-    writes = []
-    for channel in range(model.CHANNELS):
-        band = BAND_A if channel % 2 == 0 else BAND_B
-        pair = (BAND_A_PAIRS if band == BAND_A else BAND_B_PAIRS)[channel // 2]
-        sat, w = tracked(channel, band, pair, 256, start, rng, rng.uniform(-3000.0, 3000.0),
-                         lp=3, ld=3, int_length=1, amplitude=0.8, code_doppler=False,
-                         offset=0.1, errors=False)
-        sats.append(sat)
-        writes.append(w)
     gains = dict(TRACKING, kd=0, aid=0)
     case = Case("contention", global_writes(acc_shift=2, search_shift=3, energy_shift=4,
-                                            **gains))
-    case.samples = synthesize(start + 12 * 1024 + 32, sats, 2.0, rng)
-    for channel in range(model.CHANNELS):
-        case.start(channel, start, writes[channel])
+                                            **gains),
+                toggling_samples(start + 12 * 256 + 32))
+    for channel, writes in enumerate(virus_channel_writes()):
+        case.start(channel, start, writes)
     case.run()
     ends = {d.end for d in case.dumps}
     if len(ends) * model.CHANNELS != len(case.dumps):
@@ -469,34 +478,74 @@ def case_workload():
     return case
 
 
-def case_virus():
-    # Full secondary lengths: the search pass covers Lp + Ld phases at every
-    # code period, so only 100 and 20 chips keep the search SRAMs busy.
+def virus_channel_writes():
+    """Hand-over writes of every channel in the virus case. The contention
+    case uses the same words, so that after the virus the bench only starts
+    its channels. Phases and loop state start at their reset value 0, which
+    saves the bench their writes and leaves the toggle rates unchanged."""
     rng = np.random.default_rng(505)
-    first = lead(model.CHANNELS)
-    count = 12990
-    samples = np.array([0xE38, 0x1C7], dtype=np.int64)[np.arange(count) % 2]
     carrier_words = [0x55555555, 0xAAAAAAAB, 0xD5555555, 0x2AAAAAAB]
-    case = Case("virus", global_writes(kp=64, ki=16, kf=32, kd=256, aid=570, acc_shift=2,
-                                       search_shift=2, energy_shift=8, epoch=EPOCH_MIN), samples)
+    groups = []
     for channel in range(model.CHANNELS):
         band = channel % 2
         pair = (BAND_A_PAIRS if band == BAND_A else BAND_B_PAIRS)[channel // 2]
         pilot_words, _, data_words, _ = code_pair(pair, 128)
-        writes = channel_writes(
+        groups.append(channel_writes(
             channel, band, 1,
             carrier_words[channel % 4] + 2 * (channel // 4),
-            int(rng.integers(0, 2 ** 32)), RATE_MAX, int(rng.integers(0, 2 ** 32)), 128,
+            0, RATE_MAX, 0, 128,
             pilot_words, data_words,
             [int(b) for b in rng.integers(0, 2, 100)], [int(b) for b in rng.integers(0, 2, 20)],
-            int(rng.integers(0, 2 ** 21)))
+            0))
+    return groups
+
+
+def toggling_samples(count):
+    """Samples that invert every bit from one sample to the next."""
+    return np.array([0xE38, 0x1C7], dtype=np.int64)[np.arange(count) % 2]
+
+
+def case_virus():
+    # Full secondary lengths: the search pass covers Lp + Ld phases at every
+    # code period, so only 100 and 20 chips keep the search SRAMs busy.
+    first = lead(model.CHANNELS)
+    case = Case("virus", global_writes(kp=64, ki=16, kf=32, kd=256, aid=570, acc_shift=2,
+                                       search_shift=2, energy_shift=8, epoch=EPOCH_MIN),
+                toggling_samples(12990))
+    for channel, writes in enumerate(virus_channel_writes()):
         case.start(channel, first + 21 * channel, writes)
     return case.run()
 
 
+def bench_transfers(writes):
+    """SPI transfers that the bench spends on a group after a chip reset.
+
+    The bench leaves out writes of a register's reset value.
+    """
+    count = 0
+    for address, data in writes:
+        offset = (address - model.CHANNEL_BASE) % model.CHANNEL_STRIDE
+        if model.store_channel(offset, data) != model.CHANNEL_RESET[offset]:
+            count += 1
+    return count
+
+
+def interleaved_start(previous_start, writes):
+    """Earliest start index of a hand-over that the bench writes after the
+    start before it: its group, START_SAMPLE and COMMAND."""
+    start = previous_start + TRANSFER_SAMPLES * (bench_transfers(writes) + 2)
+    return 4 * -(-start // 4)
+
+
+def phase_start(start, phase, cycle=256):
+    """Smallest start index from ``start`` on that lies at ``phase`` within
+    ``cycle`` samples, so that code periods of whole multiples of ``cycle``
+    keep their dumps apart in the loop engine."""
+    return start + (phase - start) % cycle
+
+
 def case_search():
     rng = np.random.default_rng(606)
-    first = lead(8)
     nh20 = codes.secondary("NH20")
     nh10 = codes.secondary("NH10")
     cs20 = codes.secondary("CS20")
@@ -504,57 +553,73 @@ def case_search():
     runs = []
     expected = {}
 
-    # L5-like pilot NH20 and data NH10 at integration lengths 1, 2 and 4
-    for channel, pair, int_length, pilot_phase, data_phase in (
-            (0, BAND_A_PAIRS[0], 1, 7, 3), (1, BAND_A_PAIRS[1], 2, 13, 8),
-            (2, BAND_A_PAIRS[3], 4, 19, 5)):
-        start = first + 60 * channel
-        sat, writes = tracked(channel, BAND_A, pair, 128, start, rng,
-                              rng.uniform(-3000.0, 3000.0), lp=20, ld=10,
-                              int_length=int_length, amplitude=0.7, sec_pilot=nh20,
-                              sec_data=nh10, pilot_phase=pilot_phase, data_phase=data_phase)
-        sats.append(sat)
-        runs.append((channel, start, writes))
-        expected[channel] = (pilot_phase, data_phase)
-
-    # E5b-like data code 1110, started on its chip 2 with random data
-    start = first + 180
-    sat, writes = tracked(3, BAND_B, BAND_B_PAIRS[0], 128, start, rng, 1500.0, lp=20, ld=4,
-                          int_length=1, amplitude=1.5,
-                          sec_pilot=codes.secondary("E5b-Q", 1)[:20],
-                          sec_data=codes.secondary("CS4"), pilot_phase=11, data_phase=2)
-    sats.append(sat)
-    runs.append((3, start, writes))
-    expected[3] = (11, 2)
-
-    # Strong signal on a long code: energies saturate and freeze
-    start = first + 240
-    sat, writes = tracked(4, BAND_B, BAND_B_PAIRS[1], 767, start, rng, -700.0, lp=3, ld=3,
-                          int_length=1, amplitude=3.0, sec_pilot=[0, 0, 1],
-                          sec_data=[0, 0, 1], pilot_phase=1, data_phase=2)
-    sats.append(sat)
-    runs.append((4, start, writes))
-    expected[4] = (1, 2)
-
-    # E5a-like pilots with 100-chip codes and data CS20, at the maximum rate
+    # Three E5a-like pilots with 100-chip codes and data CS20 in lane 2, at
+    # the shortest code period and started 20 samples apart, so that their
+    # search passes queue behind each other while every dump stays clear of
+    # the others in the loop engine. They need 200 code periods to become
+    # valid, so the bench hands them over first.
+    start = 400
+    triple = []
     for channel, pair, sec_name, sec_prn, int_length, pilot_phase, data_phase in (
-            (5, BAND_A_PAIRS[4], "E5a-Q", 1, 1, 37, 5),
-            (6, BAND_A_PAIRS[5], "E5a-Q", 2, 2, 64, 11),
-            (7, BAND_A_PAIRS[2], "E5b-Q", 1, 4, 91, 17)):
-        start = first + 300 + 60 * (channel - 5)
-        sat, writes = tracked(channel, BAND_A, pair, 128, start, rng,
+            (6, BAND_A_PAIRS[4], "E5a-Q", 1, 1, 37, 5),
+            (7, BAND_A_PAIRS[5], "E5a-Q", 2, 2, 64, 11),
+            (8, BAND_A_PAIRS[2], "E5b-Q", 1, 4, 91, 17)):
+        sat, writes = tracked(channel, BAND_A, pair, 128, 0, rng,
                               rng.uniform(-3000.0, 3000.0), lp=100, ld=20,
                               int_length=int_length, amplitude=0.5,
                               sec_pilot=codes.secondary(sec_name, sec_prn), sec_data=cs20,
                               pilot_phase=pilot_phase, data_phase=data_phase,
                               chip_rate=RATE_MAX / 2 ** 32, code_doppler=False)
+        start = interleaved_start(start, writes)
+        triple.append((channel, sat, writes))
+        expected[channel] = (pilot_phase, data_phase)
+    start = phase_start(start, 0)
+    for index, (channel, sat, writes) in enumerate(triple):
+        sat.start = start + 24 * index
+        sats.append(sat)
+        runs.append((channel, sat.start, writes))
+    start += 48
+
+    # Strong signal on a long code: energies saturate and freeze
+    sat, writes = tracked(4, BAND_B, BAND_B_PAIRS[1], 768, 0, rng, -700.0, lp=3, ld=3,
+                          int_length=1, amplitude=3.0, sec_pilot=[0, 0, 1],
+                          sec_data=[0, 0, 1], pilot_phase=1, data_phase=2)
+    start = phase_start(interleaved_start(start, writes), 228)
+    sat.start = start
+    sats.append(sat)
+    runs.append((4, start, writes))
+    expected[4] = (1, 2)
+
+    # L5-like pilot NH20 and data NH10 at integration lengths 1, 2 and 4;
+    # channel 2 is handed over five code periods into a data symbol
+    for channel, pair, int_length, pilot_phase, data_phase, phase in (
+            (0, BAND_A_PAIRS[0], 1, 7, 3, 88), (1, BAND_A_PAIRS[1], 2, 13, 8, 128),
+            (2, BAND_A_PAIRS[3], 4, 19, 5, 168)):
+        sat, writes = tracked(channel, BAND_A, pair, 128, 0, rng,
+                              rng.uniform(-3000.0, 3000.0), lp=20, ld=10,
+                              int_length=int_length, amplitude=0.7, sec_pilot=nh20,
+                              sec_data=nh10, pilot_phase=pilot_phase, data_phase=data_phase)
+        start = phase_start(interleaved_start(start, writes), phase)
+        sat.start = start
         sats.append(sat)
         runs.append((channel, start, writes))
         expected[channel] = (pilot_phase, data_phase)
 
+    # E5b-like data code 1110, started on its chip 2 with random data
+    sat, writes = tracked(3, BAND_B, BAND_B_PAIRS[0], 128, 0, rng, 1500.0, lp=20, ld=4,
+                          int_length=1, amplitude=1.5,
+                          sec_pilot=codes.secondary("E5b-Q", 1)[:20],
+                          sec_data=codes.secondary("CS4"), pilot_phase=11, data_phase=2)
+    start = phase_start(interleaved_start(start, writes), 208)
+    sat.start = start
+    sats.append(sat)
+    runs.append((3, start, writes))
+    expected[3] = (11, 2)
+
     case = Case("search", global_writes(acc_shift=4, search_shift=3, energy_shift=0,
                                         **TRACKING))
-    case.samples = synthesize(first + 420 + 232 * 256, sats, 1.5, rng)
+    valid = runs[2][1] + 2 * 100 * 256
+    case.samples = synthesize(valid + 6 * 256 + 32, sats, 1.5, rng)
     for channel, start, writes in runs:
         case.start(channel, start, writes)
     case.run()
@@ -566,6 +631,8 @@ def case_search():
         raise RuntimeError("search: channel 4 does not freeze after its pilot is valid")
     if any(p.pilot_frozen or p.data_frozen for p in case.periods if p.channel != 4):
         raise RuntimeError("search: a channel other than 4 froze")
+    if not all(d.exact for d in case.dumps if d.channel != 4):
+        raise RuntimeError("search: a dump of a channel other than 4 is not exact")
     return case
 
 
@@ -682,46 +749,148 @@ def case_codes():
     return case
 
 
-def case_epoch():
-    rng = np.random.default_rng(808)
-    start = lead(1)
-    sat, writes = tracked(8, BAND_A, BAND_A_PAIRS[2], 256, start, rng, -2200.0,
-                          lp=4, ld=3, int_length=1, amplitude=1.0)
-    settings = global_writes(acc_shift=2, search_shift=3, energy_shift=4, epoch=288,
-                             **TRACKING)
-    settings.append((model.EPOCH_LENGTH, 201))
-    case = Case("epoch", settings, synthesize(start + 8 * 1024 + 32, [sat], 2.0, rng))
-    case.start(8, start, writes)
-    return case.run()
+def handover_restart_start(dump_end, group):
+    """Earliest start index of a hand-over that the bench writes right after
+    the last dump of the run before it: COMMAND.stop once the dump has
+    closed its loop, the group, START_SAMPLE and COMMAND.start."""
+    start = dump_end + 250 + TRANSFER_SAMPLES * (bench_transfers(group) + 3)
+    return 4 * -(-start // 4)
 
 
-def case_fifo():
-    start = lead(1)
-    samples = np.full(8000, 0xAB1, dtype=np.int64)
-    pilot_words, _, data_words, _ = code_pair(BAND_A_PAIRS[0], 256)
-    writes = channel_writes(0, BAND_A, 1, 0, 0, RATE_4, 0, 256, pilot_words, data_words,
-                            [0], [0], 0)
-    case = Case("fifo", global_writes(acc_shift=2, search_shift=3, energy_shift=4,
-                                      **TRACKING), samples)
-    case.start(0, start, writes)
-    return case.run()
+def case_handover_codes():
+    """Channel 7 handed over six times on band B, at every phase of the
+    sample cadence, while the other eight channels each correlate one full
+    period of a standard code on band A."""
+    rng = np.random.default_rng(909)
+
+    # One standard code in every pilot correlator but channel 7's. A swapped
+    # signal carries the data code as its pilot. From a quarter chip at the
+    # maximum rate every chip covers exactly two samples, and band A holds
+    # its noise over those pairs with the carrier phase constant.
+    pairs = [("Q5", 1, "I5", 1), ("I5", 2, "Q5", 2), ("E5b-Q", 1, "E5b-I", 1),
+             ("Q5", 10, "I5", 10), ("I5", 24, "Q5", 24), ("E5a-Q", 1, "E5a-I", 1),
+             ("E5a-I", 2, "E5a-Q", 2), ("E5b-I", 2, "E5b-Q", 2)]
+    code_channels = [0, 1, 2, 3, 4, 5, 6, 8]
+    code_phase = 2 ** 30
+
+    def code_run(channel, pair, start):
+        sat = Satellite(BAND_A, codes.standard_code(pair[0], pair[1]),
+                        codes.standard_code(pair[2], pair[3]), [0], [0], start,
+                        chip_rate=RATE_MAX / 2 ** 32, offset=code_phase / 2 ** 32, amplitude=0.3)
+        writes = handover(channel, sat, codes.register_words(pair[0], pair[1]),
+                          codes.register_words(pair[2], pair[3]), sec_pilot=[0], sec_data=[0],
+                          loop_init=0)
+        return sat, writes
+
+    # Channel 7 after the codes: each hand-over a new signal, the first from
+    # -800 Hz to 2.5 kHz on a channel that was just tracking, then 30 kHz
+    plan = [(BAND_B_PAIRS[0], -800.0, 5), (BAND_B_PAIRS[1], 2500.0, 4),
+            (BAND_B_PAIRS[2], 30000.0, 3), (BAND_B_PAIRS[3], -12000.0, 2),
+            (BAND_B_PAIRS[4], 6000.0, 2), (BAND_B_PAIRS[5], -2500.0, None)]
+    signals = []
+    for pair, doppler, dumps in plan:
+        sat, writes = tracked(7, BAND_B, pair, 256, 0, rng, doppler, lp=4, ld=4,
+                              int_length=1, amplitude=0.8)
+        signals.append((sat, writes, dumps))
+
+    case = None
+    for attempt in range(16):
+        shift = 64 * attempt
+        case = _handover_codes_case(code_channels, pairs, code_run, signals, shift, rng)
+        if all(d.exact for d in case.dumps):
+            break
+    else:
+        raise RuntimeError("handover_codes: no placement keeps every dump exact")
+    return case
+
+
+def _handover_codes_case(code_channels, pairs, code_run, signals, shift, rng):
+    """One placement of the hand-over and codes case, ``shift`` samples
+    later for channel 7, with the smallest accumulator shift that keeps
+    every code sum inside 16 bits."""
+    seed = rng.bit_generator.state
+    runs = []
+    start = 400
+    for channel, pair in zip(code_channels, pairs):
+        sat, writes = code_run(channel, pair, 0)
+        start = interleaved_start(start, writes)
+        sat.start = start
+        runs.append((channel, sat, writes, None))
+    start = interleaved_start(start, signals[0][1]) + shift
+
+    def simulate(acc_shift, runs, count, samples):
+        case = Case("handover_codes", global_writes(acc_shift=acc_shift, search_shift=3,
+                                                    energy_shift=4, **TRACKING), samples)
+        for channel, sat, writes, dumps in runs:
+            case.start(channel, sat.start, writes, stop_after=dumps)
+        return case.run()
+
+    # Smallest accumulator shift that keeps every code sum inside 16 bits
+    count = runs[-1][1].start + 20480 + 32
+    widest = max(abs(v) for d in simulate(0, runs, count, _handover_samples(runs, count, rng, seed)).dumps
+                 for v in d.raw.values())
+    acc_shift = max(2, widest.bit_length() - 15)
+
+    # Channel 7 runs, each started once the run before has closed its loop
+    previous = None
+    for sat, writes, dumps in signals:
+        group = writes if previous is None else restart_group(previous, writes)
+        if previous is not None:
+            count = runs[-1][1].start + (runs[-1][3] + 1) * 1100
+            partial = simulate(acc_shift, runs, count, _handover_samples(runs, count, rng, seed))
+            last = max(d.end for d in partial.dumps if d.channel == 7)
+            start = handover_restart_start(last, group)
+        sat.start = start
+        runs.append((7, sat, group, dumps))
+        previous = writes
+    count = start + 12 * 1024 + 32
+    samples = _handover_samples(runs, count, rng, seed)
+    case = simulate(acc_shift, runs, count, samples)
+
+    # A wrong chip flips two equal wiped samples and moves PI or PQ by four
+    # times the larger wiped component, which must survive the shift
+    odd = range(-7, 8, 2)
+    smallest = None
+    for channel, sat, writes, _ in runs[:len(code_channels)]:
+        p = dict(writes)[model.CHANNEL_BASE + model.CHANNEL_STRIDE * channel
+                         + model.CARRIER_PHASE] >> 27
+        cos_p, sin_p = int(model.COS_T[p]), int(model.SIN_T[p])
+        least = min(max(abs(si * cos_p + sq * sin_p), abs(sq * cos_p - si * sin_p))
+                    for si in odd for sq in odd)
+        smallest = least if smallest is None else min(smallest, least)
+    if (1 << case.model_settings.acc_shift) > 4 * smallest:
+        raise RuntimeError("handover_codes: a single wrong chip would vanish in the shift")
+    band_a = (samples >> 6)[runs[0][1].start:]
+    pairs_a = band_a[:2 * (len(band_a) // 2)].reshape(-1, 2)
+    if not np.all(pairs_a == pairs_a[:, :1]):
+        raise RuntimeError("handover_codes: band A samples are not constant over chip pairs")
+    return case
+
+
+def _handover_samples(runs, count, rng, seed):
+    """Samples of the hand-over and codes case, from the same noise draws
+    for every placement tried."""
+    rng.bit_generator.state = seed
+    return synthesize(count, [run[1] for run in runs], (1.5, 2.0), rng, hold=(2, 1))
 
 
 CASES_BY_NAME = {
-    "workload":   case_workload,
-    "virus":      case_virus,
-    "closure":    case_closure,
-    "contention": case_contention,
-    "handover":   case_handover,
-    "search":     case_search,
-    "codes":      case_codes,
-    "epoch":      case_epoch,
-    "fifo":       case_fifo,
+    "workload":       case_workload,
+    "virus":          case_virus,
+    "closure":        case_closure,
+    "contention":     case_contention,
+    "handover":       case_handover,
+    "search":         case_search,
+    "codes":          case_codes,
+    "handover_codes": case_handover_codes,
 }
+
+# The cases that the testbench reads; the others serve the model tests
+BENCH_CASES = ["workload", "virus", "contention", "search", "handover_codes"]
 
 
 def main(names):
-    for name in names or CASES_BY_NAME:
+    for name in names or BENCH_CASES:
         case = CASES_BY_NAME[name]()
         write_case(case)
         exact = sum(d.exact for d in case.dumps)

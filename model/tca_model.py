@@ -579,6 +579,48 @@ class PeriodEnd:
 
 
 # ============================================================================
+# Measurement epochs and record search fields
+# ============================================================================
+
+def epoch_ends(length_writes, until):
+    """SAMPLE_COUNT of every epoch-ending sample up to ``until``.
+
+    The first epoch after the chip reset has the reset length, because the
+    epoch counter loads EPOCH_LENGTH at the release. ``length_writes`` lists
+    (count, stored length) in count order, each the first sample count at
+    which the written value is held; a value takes effect at the next epoch
+    boundary after it is held.
+    """
+    ends = []
+    length = GLOBAL_RESET[EPOCH_LENGTH]
+    held = length
+    pending = list(length_writes)
+    end = length - 1
+    while end <= until:
+        ends.append(end)
+        while pending and pending[0][0] <= end:
+            held = pending.pop(0)[1]
+        length = held
+        end += length
+    return ends
+
+
+def record_search(period_ends, count):
+    """Search state that record word 0 shows at an epoch-ending sample.
+
+    ``period_ends`` holds one channel's PeriodEnd entries since its start,
+    in order. The record shows what the lane used for the latest code
+    period that ended at or before ``count``: the state after the search
+    pass of the period before it. None stands for the start state (no phase
+    valid or frozen, both phases 0).
+    """
+    ended = [p for p in period_ends if p.end <= count]
+    if len(ended) < 2:
+        return None
+    return ended[-2]
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 

@@ -532,6 +532,26 @@ def test_restarts_leave_the_bench_time():
                 (name, serial)
 
 
+def test_first_epoch_keeps_the_reset_length():
+    ends = model.epoch_ends([(50, 216)], 41_600)
+    assert ends[0] == 40_919
+    assert ends[1] == 40_919 + 216
+    assert all(b - a == 216 for a, b in zip(ends[1:], ends[2:]))
+    later = model.epoch_ends([(50, 216), (41_000, 450)], 42_500)
+    assert later[:3] == [40_919, 41_135, 41_585]
+    assert later[3] - later[2] == 450
+
+
+def test_record_shows_the_search_of_the_period_before():
+    periods = [model.PeriodEnd(0, end, end // 256, 0, end > 600, False, False, False)
+               for end in (255, 511, 767, 1023)]
+    assert model.record_search(periods, 300) is None
+    assert model.record_search(periods, 511) is periods[0]
+    assert model.record_search(periods, 700) is periods[0]
+    assert model.record_search(periods, 767) is periods[1]
+    assert model.record_search(periods, 5000) is periods[2]
+
+
 def test_generation_is_repeatable():
     one = gen_cases.CASES_BY_NAME["closure"]()
     two = gen_cases.CASES_BY_NAME["closure"]()

@@ -336,9 +336,15 @@ module tca_formatter #(
     end
 
     // Launched on the falling edge of clk, half a cycle before mp_clk falls,
-    // for the output budget against the host's rising-edge capture
-    always_ff @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // for the output budget against the host's rising-edge capture. The core
+    // reset clears the port at that same edge rather than asynchronously, so
+    // that the pins never move at the host's capture edge.
+    always_ff @(negedge clk or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
+            mp_data  <= 8'd0;
+            mp_valid <= 1'b0;
+            mp_epoch <= 1'b0;
+        end else if (!rst_n) begin
             mp_data  <= 8'd0;
             mp_valid <= 1'b0;
             mp_epoch <= 1'b0;

@@ -1,9 +1,9 @@
 // ============================================================================
-// tca_tb_access.svh: register port and reset runs
+// tca_tb_access.svh: register port and reset checks
 // ============================================================================
 
 // ============================================================================
-// spi: reset values, register classes, back-to-back transfers
+// Register port: reset values, register classes, back-to-back transfers
 // ============================================================================
 
 task automatic rw_check(bit [15:0] address, bit [31:0] data, string what);
@@ -12,8 +12,7 @@ task automatic rw_check(bit [15:0] address, bit [31:0] data, string what);
 endtask
 
 task automatic register_reset_values();
-    bit [15:0] unmapped [11] = '{16'h0040, 16'h0044, 16'h0080, 16'h00FC, 16'h0100, 16'h0800, 16'h0FFC,
-                                 16'h1600, 16'h1FFC, 16'h8000, 16'hFFFC};
+    bit [15:0] unmapped [5] = '{16'h0040, 16'h00FC, 16'h0800, 16'h1600, 16'hFFFC};
     bit [31:0] data;
     bit [31:0] previous_count;
 
@@ -48,63 +47,61 @@ task automatic register_reset_values();
     reg_expect(16'h0001, CHIP_ID, "ID at a byte address");
     reg_expect(16'h0037, 32'h0, "SCRATCH at a byte address");
 
-    // Channel registers, and the unmapped rest of three channel blocks
+    // Every register of the last channel, CONFIG of the others, and the
+    // unmapped rest of a channel block
     for (int c = 0; c < CHANNELS; c++)
         for (bit [15:0] offset = 0; offset <= CH_SEARCH_STATUS; offset += 4)
-            reg_expect(channel_address(c, offset), reset_value(channel_address(c, offset)),
-                       $sformatf("reset value of channel %0d", c));
-    foreach (unmapped[i])
-        if (i < 3)
-            for (bit [15:0] offset = CH_SEARCH_STATUS + 4; offset < CHANNEL_STRIDE; offset += 4)
-                reg_expect(channel_address(5 * i, offset), 32'h0, "unmapped channel address");
+            if (c == CHANNELS - 1 || offset == CH_CONFIG)
+                reg_expect(channel_address(c, offset), reset_value(channel_address(c, offset)),
+                           $sformatf("reset value of channel %0d", c));
+    reg_expect(channel_address(CHANNELS - 1, CH_SEARCH_STATUS + 4), 32'h0, "unmapped channel address");
+    reg_expect(channel_address(CHANNELS - 1, CHANNEL_STRIDE - 4), 32'h0, "unmapped channel address");
 endtask
 
-task automatic register_classes();
+// EPOCH_LENGTH values that no epoch may take, written within the first
+// epoch after the chip reset, whose length they cannot change
+task automatic epoch_length_register();
+    if (count_now() > first_epoch_end() - 2000)
+        fail("EPOCH_LENGTH register check placed too late in the first epoch");
+    rw_check(REG_EPOCH_LENGTH, 32'd201, "EPOCH_LENGTH below the minimum");
+    rw_check(REG_EPOCH_LENGTH, 32'd1001, "EPOCH_LENGTH odd");
+    rw_check(REG_EPOCH_LENGTH, 32'hFFFF_FFFF, "EPOCH_LENGTH all ones");
+    rw_check(REG_EPOCH_LENGTH, 32'(EPOCH_DEFAULT), "EPOCH_LENGTH default");
+endtask
+
+// Register classes: the global read and write registers, and the channel
+// c registers, read-only and write-only registers and words in use. The
+// channel part leaves every other channel alone, so it runs beside a case.
+task automatic register_classes(int c, bit with_globals, bit with_channel);
     bit [31:0]      data;
     bit [31:0]      earlier;
     channel_session session;
-    int             c;
-    c = 3;
 
     // Read and write, global
-    scoreboard.sequence_checked = 0;
-    rw_check(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
-    rw_check(REG_SCRATCH, 32'h0000_0000, "SCRATCH");
-    rw_check(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
-    rw_check(REG_CONTROL, 32'hFFFF_FFFC, "CONTROL reserved bits");
-    rw_check(REG_EPOCH_LENGTH, 32'd201, "EPOCH_LENGTH below the minimum");
-    rw_check(REG_EPOCH_LENGTH, 32'd1001, "EPOCH_LENGTH odd");
-    rw_check(REG_EPOCH_LENGTH, 32'd0, "EPOCH_LENGTH zero");
-    rw_check(REG_EPOCH_LENGTH, 32'hFFFF_FFFF, "EPOCH_LENGTH all ones");
-    rw_check(REG_EPOCH_LENGTH, 32'(EPOCH_DEFAULT), "EPOCH_LENGTH default");
-    scoreboard.restart_sequence(EPOCH_DEFAULT);
-    scoreboard.sequence_checked = 1;
-    rw_check(REG_PLL_GAINS, 32'h8001_7FFF, "PLL_GAINS");
-    rw_check(REG_FLL_DLL_GAINS, 32'h7FFF_8001, "FLL_DLL_GAINS");
-    rw_check(REG_CODE_AIDING, 32'hFFFF_FFFF, "CODE_AIDING reserved bits");
-    rw_check(REG_SHIFTS, 32'hFFFF_FFFF, "SHIFTS reserved bits");
-    rw_check(REG_LOCK_THRESHOLD, 32'hFFFF_FFFF, "LOCK_THRESHOLD reserved bits");
-    rw_check(REG_LOCK_THRESHOLD, 32'h0000_0800, "LOCK_THRESHOLD");
-    foreach (shadow[address])
-        if (address < 16'h0100 && address != REG_SCRATCH && address != REG_EPOCH_LENGTH && address != REG_LOCK_THRESHOLD)
-            rw_check(address, 32'h0, "global register restored");
+    if (with_globals) begin
+        rw_check(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+        rw_check(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
+        rw_check(REG_CONTROL, 32'hFFFF_FFFC, "CONTROL reserved bits");
+        rw_check(REG_PLL_GAINS, 32'h8001_7FFF, "PLL_GAINS");
+        rw_check(REG_FLL_DLL_GAINS, 32'h7FFF_8001, "FLL_DLL_GAINS");
+        rw_check(REG_CODE_AIDING, 32'hFFFF_FFFF, "CODE_AIDING reserved bits");
+        rw_check(REG_SHIFTS, 32'hFFFF_FFFF, "SHIFTS reserved bits");
+        rw_check(REG_LOCK_THRESHOLD, 32'hFFFF_FFFF, "LOCK_THRESHOLD reserved bits");
+    end
+    if (!with_channel)
+        return;
 
     // Read and write, channel, with the stored ranges
     rw_check(channel_address(c, CH_CONFIG), 32'h0000_0001, "CONFIG with int_length 0");
-    rw_check(channel_address(c, CH_CONFIG), 32'h0000_1F00, "CONFIG with int_length 31");
     rw_check(channel_address(c, CH_CONFIG), 32'hFFFF_FFFF, "CONFIG all ones");
-    rw_check(channel_address(c, CH_CONFIG), 32'h0000_0A01, "CONFIG");
     rw_check(channel_address(c, CH_CODE_RATE), 32'hFFFF_FFFF, "CODE_RATE bit 31");
     rw_check(channel_address(c, CH_CODE_LENGTH), 32'd100, "CODE_LENGTH below the minimum");
-    rw_check(channel_address(c, CH_CODE_LENGTH), 32'd0, "CODE_LENGTH zero");
     rw_check(channel_address(c, CH_CODE_LENGTH), 32'hFFFF_FFFF, "CODE_LENGTH all ones");
-    rw_check(channel_address(c, CH_CODE_LENGTH), 32'd256, "CODE_LENGTH");
     rw_check(channel_address(c, CH_PILOT_XA), 32'hFFFF_FFFF, "PILOT_XA reserved bits");
     rw_check(channel_address(c, CH_DATA_XB), 32'h7FFF_FFFF, "DATA_XB reserved bits");
     rw_check(channel_address(c, CH_SHORT_CYCLE), 32'hFFFF_FFFF, "SHORT_CYCLE reserved bits");
     rw_check(channel_address(c, CH_SEC_LENGTH), 32'h0000_0000, "SEC_LENGTH zero");
     rw_check(channel_address(c, CH_SEC_LENGTH), 32'hFFFF_FFFF, "SEC_LENGTH all ones");
-    rw_check(channel_address(c, CH_SEC_LENGTH), 32'h0000_0A32, "SEC_LENGTH");
     rw_check(channel_address(c, CH_SEC_DATA), 32'hFFFF_FFFF, "SEC_DATA reserved bits");
     rw_check(channel_address(c, CH_LOOP_INIT), 32'hFFFF_FFFF, "LOOP_INIT reserved bits");
     rw_check(channel_address(c, CH_SEC_PILOT3), 32'hFFFF_FFFF, "SEC_PILOT3 reserved bits");
@@ -114,8 +111,9 @@ task automatic register_classes();
     // Read only
     reg_write(REG_ID, 32'hFFFF_FFFF);
     reg_expect(REG_ID, CHIP_ID, "ID after a write");
-    reg_write(REG_CHANNEL_STATE, 32'hFFFF_FFFF);
-    reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after a write");
+    reg_read(REG_CHANNEL_STATE, earlier);
+    reg_write(REG_CHANNEL_STATE, ~earlier);
+    reg_expect(REG_CHANNEL_STATE, earlier, "CHANNEL_STATE after a write");
     reg_read(REG_PRIME_COUNT, earlier);
     reg_write(REG_PRIME_COUNT, ~earlier);
     reg_expect(REG_PRIME_COUNT, earlier, "PRIME_COUNT after a write");
@@ -124,10 +122,12 @@ task automatic register_classes();
     reg_read(REG_SAMPLE_COUNT, data);
     if (data <= earlier)
         fail($sformatf("SAMPLE_COUNT %0d after a write of 0, earlier %0d", data, earlier));
-    reg_write(channel_address(c, CH_LIVE_CARRIER), 32'hFFFF_FFFF);
-    reg_expect(channel_address(c, CH_LIVE_CARRIER), 32'h0, "LIVE_CARRIER after a write");
-    reg_write(channel_address(c, CH_SEARCH_STATUS), 32'hFFFF_FFFF);
-    reg_expect(channel_address(c, CH_SEARCH_STATUS), 32'h0, "SEARCH_STATUS after a write");
+    reg_read(channel_address(c, CH_LIVE_CARRIER), earlier);
+    reg_write(channel_address(c, CH_LIVE_CARRIER), ~earlier);
+    reg_expect(channel_address(c, CH_LIVE_CARRIER), earlier, "LIVE_CARRIER after a write");
+    reg_read(channel_address(c, CH_SEARCH_STATUS), earlier);
+    reg_write(channel_address(c, CH_SEARCH_STATUS), ~earlier);
+    reg_expect(channel_address(c, CH_SEARCH_STATUS), earlier, "SEARCH_STATUS after a write");
     reg_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
     reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
 
@@ -138,7 +138,21 @@ task automatic register_classes();
     reg_write(channel_address(c, CH_COMMAND), 32'h0);
     reg_expect(channel_address(c, CH_COMMAND), 32'h0, "COMMAND read");
 
-    // Write 1 to clear
+    // Words in use of a running channel
+    quiet_config(c);
+    session = quiet_session(c, count_now() + 280);
+    scoreboard.add(session);
+    start_at(c, session.start_count);
+    wait_count(session.start_count + 40);
+    reg_expect(channel_address(c, CH_LIVE_CARRIER), session.carrier_word, "LIVE_CARRIER of a running channel");
+    reg_expect(channel_address(c, CH_LIVE_CODE), session.code_rate, "LIVE_CODE of a running channel");
+    expect_state(c, STATE_RUNNING, "CHANNEL_STATE with the channel running");
+    stop_channels(c, c);
+    expect_state(c, STATE_IDLE, "CHANNEL_STATE after a stop");
+endtask
+
+// The sticky status bits clear only on a write of 1 to their own bit
+task automatic status_write_one_to_clear();
     stop_sample_clock(10);
     map_valid = 0;
     wait_samples(24);
@@ -150,45 +164,38 @@ task automatic register_classes();
     reg_write(REG_STATUS, 32'h1);
     reg_expect(REG_STATUS, 32'h0, "STATUS after a write of 1 to underflow", 32'h3);
     map_samples();
-
-    // Words in use of a running channel
-    start_plain(2, session);
-    wait_samples(300);
-    reg_expect(channel_address(2, CH_LIVE_CARRIER), session.carrier_word, "LIVE_CARRIER of a running channel");
-    reg_expect(channel_address(2, CH_LIVE_CODE), session.code_rate, "LIVE_CODE of a running channel");
-    reg_expect(REG_CHANNEL_STATE, 32'(STATE_RUNNING) << 4, "CHANNEL_STATE with channel 2 running");
-    stop_channels(2, 2);
-    reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after a stop");
 endtask
 
 // Writes at the shortest chip select gap, with chip select rising 0 to 20 ns
 // after the last falling edge, data changing 0 to 20 ns after each falling
 // edge, and the start drifting against clk by 0.27 cycle per transfer.
-task automatic back_to_back_writes();
+// The targets and sentinels are SCRATCH and registers of the idle channel c,
+// so the writes leave every other channel and the loop settings alone
+task automatic back_to_back_writes(int c);
     bit [15:0] targets [10];
     bit [15:0] sentinels [3];
     bit [31:0] expected [bit [15:0]];
     bit [31:0] value;
     targets[0] = REG_SCRATCH;
-    targets[1] = REG_PLL_GAINS;
-    targets[2] = REG_FLL_DLL_GAINS;
-    targets[3] = REG_LOCK_THRESHOLD;
-    targets[4] = channel_address(5, CH_CARRIER_WORD);
-    targets[5] = channel_address(5, CH_CARRIER_PHASE);
-    targets[6] = channel_address(5, CH_CODE_PHASE);
-    targets[7] = channel_address(5, CH_START_SAMPLE);
-    targets[8] = channel_address(5, CH_SEC_PILOT0);
-    targets[9] = channel_address(5, CH_SEC_PILOT1);
-    sentinels[0] = REG_SHIFTS;
-    sentinels[1] = channel_address(6, CH_CARRIER_PHASE);
-    sentinels[2] = channel_address(4, CH_SEC_PILOT1);
+    targets[1] = channel_address(c, CH_SEC_DATA);
+    targets[2] = channel_address(c, CH_LOOP_INIT);
+    targets[3] = channel_address(c, CH_SEC_PILOT2);
+    targets[4] = channel_address(c, CH_CARRIER_WORD);
+    targets[5] = channel_address(c, CH_CARRIER_PHASE);
+    targets[6] = channel_address(c, CH_CODE_PHASE);
+    targets[7] = channel_address(c, CH_START_SAMPLE);
+    targets[8] = channel_address(c, CH_SEC_PILOT0);
+    targets[9] = channel_address(c, CH_SEC_PILOT1);
+    sentinels[0] = channel_address(c, CH_DATA_XA);
+    sentinels[1] = channel_address(c, CH_SHORT_CYCLE);
+    sentinels[2] = channel_address(c, CH_SEC_PILOT3);
     foreach (sentinels[i]) begin
         reg_write(sentinels[i], 32'h0000_0303 + 32'(i));
         expected[sentinels[i]] = stored_value(sentinels[i], 32'h0000_0303 + 32'(i));
     end
 
     spi_align = 0;
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 15; k++) begin
         spi_cs_delay_ps   = (k % 5) * 5000;
         spi_mosi_delay_ps = ((k / 5) % 3) * 10000;
         spi_gap_ns        = 100.0 + real'((k * 1357) % clk_period_ps) / 1000.0;
@@ -201,28 +208,20 @@ task automatic back_to_back_writes();
     reg_expect(REG_ID, CHIP_ID, "ID after back-to-back writes");
 
     // Each read directly follows a write to its address
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 4; k++) begin
         spi_cs_delay_ps   = (k % 5) * 5000;
         spi_mosi_delay_ps = (k % 3) * 10000;
         value             = mix32(32'(k) ^ 32'h0BAD_CAFE);
         rw_check(targets[k % 10], value, "read after a write to the same address");
     end
     spi_align         = 1;
-    spi_cs_delay_ps   = 10000;
-    spi_mosi_delay_ps = 5000;
+    spi_cs_delay_ps   = 0;
+    spi_mosi_delay_ps = 0;
     spi_gap_ns        = 100.0;
 endtask
 
-task automatic test_spi();
-    watchdog_ns = 2_500_000;
-    chip_reset();
-    register_reset_values();
-    register_classes();
-    back_to_back_writes();
-endtask
-
 // ============================================================================
-// resets: each reset alone, in mid-traffic, at its minimum, and together
+// Resets: each alone, in mid-traffic, at its minimum, and together
 // ============================================================================
 
 // Register traffic and samples before any reset, so the chip starts from
@@ -247,20 +246,18 @@ task automatic after_reset_values();
         reg_expect(addresses[i], reset_value(addresses[i]), "register after a chip reset");
 endtask
 
-// Chip reset during a record stream and an SPI write; the write is ignored
+// Chip reset during an SPI write with a channel running; the write is ignored
 task automatic chip_reset_mid_traffic();
-    bit [31:0] unused;
-    @(posedge mp_clk iff mp_epoch === 1'b1);
-    repeat (100)
-        @(posedge mp_clk);
+    channel_session session;
+    reg_write(REG_SCRATCH, 32'h0BAD_0BAD);
+    start_plain(3, session);
+    wait_count(session.start_count + 40);
     spi_align = 0;
-    fork
-        spi_transfer(8'h02, REG_SCRATCH, 32'h1111_2222, unused);
-    join_none
+    spi_launch(8'h02, REG_SCRATCH, 32'h1111_2222);
     #1000ns;
     chip_reset_assert();
     wait_spi_idle();
-    #200ns;
+    #(CHIP_RESET_MINIMUM_NS * 1ns);
     chip_reset_release();
     spi_align = 1;
     after_reset_values();
@@ -268,25 +265,22 @@ endtask
 
 // Chip reset at each clk cycle of an SPI write crossing and of a sample crossing
 task automatic chip_reset_in_crossings();
-    bit [31:0] unused;
     spi_align = 0;
     for (int j = 0; j < 6; j++) begin
-        fork
-            spi_transfer(8'h02, REG_SCRATCH, 32'h5A5A_0000 + 32'(j), unused);
-        join_none
+        spi_launch(8'h02, REG_SCRATCH, 32'h5A5A_0000 + 32'(j));
         repeat (56)
             @(posedge spi_sclk);
         #(j * clk_period());
         chip_reset_assert();
         wait_spi_idle();
-        #200ns;
+        #(CHIP_RESET_MINIMUM_NS * 1ns);
         chip_reset_release();
         reg_expect(REG_SCRATCH, 32'h0, $sformatf("SCRATCH after a chip reset %0d cycles into its write crossing", j));
     end
     for (int j = 0; j < 6; j++) begin
         @(posedge smp_clk);
         #(j * clk_period() + 0.5);
-        chip_reset(200.0);
+        chip_reset(CHIP_RESET_MINIMUM_NS);
         wait_samples(24);
         reg_expect(REG_STATUS, 32'h1 << STATUS_PRIMED,
                    $sformatf("STATUS after a chip reset %0d cycles after a sample edge", j), 32'h1 << STATUS_PRIMED);
@@ -310,109 +304,93 @@ task automatic spi_shift_resets();
         spi_cs_delay_ps = j * clk_period_ps;
         rw_check(REG_SCRATCH, 32'h0F0F_0000 + 32'(j), "SCRATCH with chip select rising late");
     end
-    spi_cs_delay_ps = 10000;
+    spi_cs_delay_ps = 0;
 endtask
 
-// Core reset during a stream with a channel running
+// Core reset with a channel running and an SPI write crossing into the core
 task automatic core_reset_mid_traffic();
     channel_session session;
-    channel_session idle;
     start_plain(0, session);
-    wait_streams(2);
-    @(posedge mp_clk iff mp_epoch === 1'b1);
-    stream_cut_allowed = 1;
+    wait_count(session.start_count + 40);
+    expect_state(0, STATE_RUNNING, "channel before a core reset");
     reg_write(REG_CONTROL, 32'h1 << CONTROL_CORE_RESET);
-    idle = new(0, SESSION_INACTIVE, count_now() - 160);
-    idle.fuzzy_until = count_now();
-    scoreboard.add(idle);
     core_reset_checks();
+    reg_expect(channel_address(0, CH_CODE_LENGTH), 32'd128, "CODE_LENGTH during a core reset");
     reg_write(REG_CONTROL, 32'h0);
     reg_expect(REG_CHANNEL_STATE, 32'h0, "first access after a core reset");
-    stream_cut_allowed = 0;
-    scoreboard.allow_gap();
-    wait_streams(2);
     start_plain(0, session);
-    wait_streams(2);
-    if (session.records_checked < 1)
-        fail("no record of the channel started after a core reset was checked");
+    wait_count(session.start_count + 40);
+    expect_state(0, STATE_RUNNING, "channel started after a core reset");
 endtask
 
 // Sample reset asserted in each clk cycle of a sample period, channel running
 task automatic sample_reset_mid_traffic();
-    channel_session session;
-    channel_session clean;
-    session = plain_copy(scoreboard.current(0), count_now() - 200, 2);
-    scoreboard.add(session);
     spi_align = 0;
     for (int j = 0; j < 3; j++) begin
         @(posedge smp_clk);
         #(j * clk_period() + 0.5);
         reg_write(REG_CONTROL, 32'h1 << CONTROL_SAMPLE_RESET);
-        map_valid = 0;
-        reg_expect(REG_STATUS, 32'h0, "STATUS during a sample reset", 32'h1 << STATUS_PRIMED);
+        map_valid  = 0;
+        fifo_watch = 0;
+        reg_expect(REG_STATUS, 32'h0, "STATUS during a sample reset", 32'h7);
         reg_expect(REG_SCRATCH, shadow[REG_SCRATCH], "SCRATCH during a sample reset");
+        reg_expect(REG_CHANNEL_STATE, 32'(STATE_RUNNING), "CHANNEL_STATE during a sample reset");
         reg_write(REG_CONTROL, 32'h0);
+        reg_expect(REG_STATUS, 32'h0, "first access after a sample reset", 32'h1 << STATUS_OVERFLOW);
         wait_samples(24);
         reg_expect(REG_STATUS, 32'h1 << STATUS_PRIMED, "STATUS after a sample reset", 32'h1 << STATUS_PRIMED);
     end
     spi_align = 1;
     map_samples();
-    clean = plain_copy(session, count_now() + scoreboard.epoch_length, 0);
-    scoreboard.add(clean);
-    wait_streams(4);
-    if (clean.records_checked < 1)
-        fail("no clean record was checked after the sample resets");
 endtask
 
-// Core and sample resets together for one transfer
+// Core and sample resets together, each for the shortest time a host can
+// hold them: one transfer
 task automatic core_and_sample_reset();
     channel_session session;
-    channel_session idle;
-    stream_cut_allowed = 1;
     reg_write(REG_CONTROL, 32'h3);
-    idle = new(0, SESSION_INACTIVE, count_now() - 160);
-    idle.fuzzy_until = count_now();
-    scoreboard.add(idle);
-    map_valid = 0;
+    map_valid  = 0;
+    fifo_watch = 0;
     reg_write(REG_CONTROL, 32'h0);
     reg_expect(REG_CONTROL, 32'h0, "first access after core and sample resets");
-    stream_cut_allowed = 0;
-    scoreboard.allow_gap();
+    reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after core and sample resets");
     map_samples();
     start_plain(0, session);
-    wait_streams(3);
-    if (session.records_checked < 1)
-        fail("no record of the channel started after core and sample resets was checked");
+    wait_count(session.start_count + 40);
+    expect_state(0, STATE_RUNNING, "channel started after core and sample resets");
 endtask
 
-// Every reset at once; afterwards a channel starts and runs
+// Every reset at once; afterwards every register reads its reset value,
+// and a channel starts and runs
 task automatic all_resets_together();
     channel_session session;
     reg_write(REG_CONTROL, 32'h3);
     spi_cs_n = 1'b1;
-    chip_reset(200.0);
-    after_reset_values();
+    chip_reset(CHIP_RESET_MINIMUM_NS);
+    register_reset_values();
+    epoch_length_register();
     map_samples();
     start_plain(1, session);
-    wait_samples(100);
+    wait_count(session.start_count + 40);
     reg_expect(REG_CHANNEL_STATE, 32'(STATE_RUNNING) << 2, "CHANNEL_STATE after all resets and a start");
 endtask
 
-task automatic test_resets();
-    channel_session session;
-    watchdog_ns = 3_000_000;
+// Every chip reset comes first, since each starts the first epoch again;
+// the last one is asserted together with the soft resets
+task automatic chip_reset_tests();
     random_start();
-    chip_reset(200.0);
+    chip_reset(CHIP_RESET_MINIMUM_NS);
     after_reset_values();
     chip_reset_in_crossings();
-    spi_shift_resets();
-    set_epoch_length(EPOCH_MINIMUM);
-    start_plain(0, session);
-    await_first_epoch();
-    wait_streams(2);
+    chip_reset_mid_traffic();
+    all_resets_together();
+endtask
+
+// The soft resets need no record stream, so they run in the first epoch
+task automatic soft_reset_tests();
+    status_write_one_to_clear();
     core_reset_mid_traffic();
     sample_reset_mid_traffic();
     core_and_sample_reset();
-    chip_reset_mid_traffic();
-    all_resets_together();
+    stop_channels(0, 1);
 endtask

@@ -37,6 +37,7 @@ package tca_tb_check_pkg;
         logic [31:0]   code_phase;
         int            code_length;
         int            lock_initial;
+        bit            data_bit_initial;
         int            lock_threshold;
         int            lost_expected;
 
@@ -48,6 +49,11 @@ package tca_tb_check_pkg;
         int            prompts_checked;
         int            phases_checked;
         int            searches_checked;
+        int            lives_checked;
+        int            lives_after_dump;
+        int            statuses_checked;
+        int            views_tried;
+        bit            prompt_seen[int];
         int            closure_free_most;
         longint        latest_checked;
         int            closure_seen[longint];
@@ -61,12 +67,17 @@ package tca_tb_check_pkg;
             this.last_count        = 64'h7FFF_FFFF_FFFF_FFFF;
             this.code_length       = 10230;
             this.lock_initial      = 0;
+            this.data_bit_initial  = 0;
             this.lock_threshold    = 0;
             this.lost_expected     = 0;
             this.records_checked   = 0;
             this.prompts_checked   = 0;
             this.phases_checked    = 0;
             this.searches_checked  = 0;
+            this.lives_checked     = 0;
+            this.lives_after_dump  = 0;
+            this.statuses_checked  = 0;
+            this.views_tried       = 0;
             this.closure_free_most = 0;
             this.latest_checked    = -1;
         endfunction
@@ -166,24 +177,53 @@ package tca_tb_check_pkg;
             return "";
         endfunction
 
-        // Phases and frozen flags are compared only where the model's search inputs are exact
-        function bit search_match(logic [31:0] word0, period_t candidates[$], bit phases);
-            bit pilot_ok;
-            bit data_ok;
-            bit frozen_ok;
-            pilot_ok  = 0;
-            data_ok   = 0;
-            frozen_ok = !phases;
-            foreach (candidates[i]) begin
-                if (word0[25] == candidates[i].flags[0] && (!phases || word0[20:14] == candidates[i].best_pilot))
-                    pilot_ok = 1;
-                if (word0[24] == candidates[i].flags[1] && (!phases || word0[13:9] == candidates[i].best_data))
-                    data_ok = 1;
-                foreach (candidates[j])
-                    if (word0[21] == (candidates[i].flags[2] | candidates[j].flags[3]))
-                        frozen_ok = 1;
+        // Search state that the lane used for the code period holding the
+        // count: the results of the pass of the period before it
+        function period_t search_in_use(longint count);
+            int latest;
+            latest = -1;
+            foreach (periods[i]) begin
+                if (periods[i].end_count > count)
+                    break;
+                latest = i;
             end
-            return pilot_ok && data_ok && frozen_ok;
+            if (latest <= 0)
+                return '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0};
+            return periods[latest - 1];
+        endfunction
+
+        // Search state after the latest pass that ended by the count; a pass
+        // that may still run gives the state before it as well
+        function void search_after(longint count, output period_t state, output period_t earlier);
+            int latest;
+            latest = -1;
+            foreach (periods[i]) begin
+                if (periods[i].end_count > count)
+                    break;
+                latest = i;
+            end
+            state  = (latest < 0) ? '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0} : periods[latest];
+            earlier = state;
+            if (latest >= 0 && count - periods[latest].end_count < SEARCH_SETTLE)
+                earlier = (latest == 0) ? '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0}
+                                       : periods[latest - 1];
+        endfunction
+
+        // Phases are compared only where the model's search inputs are exact
+        function bit search_exact(period_t state);
+            return state.end_count < first_uncertain_end() + CLOSURE_SAMPLES;
+        endfunction
+
+        function string search_mismatch(logic [31:0] word0, period_t state);
+            bit frozen;
+            frozen = state.flags[2] | state.flags[3];
+            if (word0[25] !== state.flags[0] || word0[24] !== state.flags[1] || word0[21] !== frozen
+                || (search_exact(state) && (word0[20:14] !== state.best_pilot || word0[13:9] !== state.best_data)))
+                return $sformatf("word 0 %h: search fields (pilot %0d valid %0d, data %0d valid %0d, frozen %0d), expected pilot %0d valid %0d, data %0d valid %0d, frozen %0d from the pass ending at %0d",
+                                 word0, word0[20:14], word0[25], word0[13:9], word0[24], word0[21],
+                                 state.best_pilot, state.flags[0], state.best_data, state.flags[1], frozen,
+                                 state.end_count);
+            return "";
         endfunction
 
         // End of the first dump whose write-back time is uncertain
@@ -198,12 +238,12 @@ package tca_tb_check_pkg;
             string       message;
             logic [31:0] theta;
             logic [31:0] code_word;
-            period_t     candidates[$];
-            int          latest_period;
             int          latest_dump;
             int          applied;
             int          lock_count;
             int          lock_before;
+            bit          data_bit;
+            bit          data_bit_before;
             bit          lock_known;
             bit          lock_fuzzy;
             int          closure;
@@ -223,9 +263,11 @@ package tca_tb_check_pkg;
             // Latest dump, latest write-back, lock count
             latest_dump = -1;
             applied     = -1;
-            lock_count  = lock_initial;
-            lock_before = lock_initial;
-            lock_known  = 1;
+            lock_count      = lock_initial;
+            lock_before     = lock_initial;
+            data_bit        = data_bit_initial;
+            data_bit_before = data_bit_initial;
+            lock_known      = 1;
             lock_fuzzy  = 0;
             foreach (dumps[i]) begin
                 if (dumps[i].end_count > count)
@@ -233,9 +275,11 @@ package tca_tb_check_pkg;
                 latest_dump = i;
                 if (!dumps[i].exact)
                     lock_known = 0;
-                lock_before = lock_count;
-                lock_count  = next_lock_count(lock_count, dumps[i].prompt_i, dumps[i].prompt_q,
-                                              dumps[i].pilot_valid, lock_threshold);
+                lock_before     = lock_count;
+                lock_count      = next_lock_count(lock_count, dumps[i].prompt_i, dumps[i].prompt_q,
+                                                  dumps[i].pilot_valid, lock_threshold);
+                data_bit_before = data_bit;
+                data_bit        = dumps[i].data_bit;
                 lock_fuzzy  = count < dumps[i].end_count + (dumps[i].contention_free ? CLOSURE_SAMPLES : CLOSURE_MOST);
                 if (dumps[i].end_count + CLOSURE_SAMPLES <= count)
                     applied = i;
@@ -248,12 +292,15 @@ package tca_tb_check_pkg;
                                      words[7], {dumps[latest_dump].prompt_i, dumps[latest_dump].prompt_q},
                                      dumps[latest_dump].end_count);
                 prompts_checked++;
+                prompt_seen[latest_dump] = 1;
             end
 
-            // Lock
+            // Lock and data bit, taken before the engine handles a dump ending at the snapshot
             if (lock_known) begin
                 if (words[0][23] != (lock_count >= 8) && !(lock_fuzzy && words[0][23] == (lock_before >= 8)))
                     return $sformatf("lock %0d, expected %0d (lock count %0d)", words[0][23], lock_count >= 8, lock_count);
+                if (words[0][22] != data_bit && !(lock_fuzzy && words[0][22] == data_bit_before))
+                    return $sformatf("data bit %0d, expected %0d", words[0][22], data_bit);
             end
 
             // Words 5 and 6, the words in use
@@ -310,30 +357,110 @@ package tca_tb_check_pkg;
             end
 
             // Search: best phases, valid and frozen flags
-            latest_period = -1;
-            foreach (periods[i]) begin
-                if (periods[i].end_count > count)
-                    break;
-                latest_period = i;
-            end
-            if (latest_period < 0)
-                candidates.push_back('{end_count: 0, best_pilot: 0, best_data: 0, flags: 0});
-            else begin
-                candidates.push_back(periods[latest_period]);
-                if (count - periods[latest_period].end_count < SEARCH_SETTLE) begin
-                    if (latest_period > 0)
-                        candidates.push_back(periods[latest_period - 1]);
-                    else
-                        candidates.push_back('{end_count: 0, best_pilot: 0, best_data: 0, flags: 0});
-                end
-            end
-            if (!search_match(words[0], candidates,
-                              candidates[0].end_count < first_uncertain_end() + CLOSURE_SAMPLES))
-                return $sformatf("word 0 %h: search fields (pilot %0d valid %0d, data %0d valid %0d, frozen %0d), expected pilot %0d valid %0d, data %0d valid %0d, flags %h",
-                                 words[0], words[0][20:14], words[0][25], words[0][13:9], words[0][24], words[0][21],
-                                 candidates[0].best_pilot, candidates[0].flags[0], candidates[0].best_data,
-                                 candidates[0].flags[1], candidates[0].flags);
+            message = search_mismatch(words[0], search_in_use(count));
+            if (message != "")
+                return message;
             searches_checked++;
+            return "";
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Register views while the channel runs
+        // --------------------------------------------------------------------
+
+        // Words in use at the count; 0 when a write-back time or value is uncertain there
+        function bit words_at(longint count, output logic [31:0] carrier, output logic [31:0] code);
+            carrier = carrier_word;
+            code    = code_rate;
+            if (kind != SESSION_CASE)
+                return 1;
+            foreach (dumps[i]) begin
+                if (dumps[i].end_count + CLOSURE_SAMPLES > count) begin
+                    if (!dumps[i].contention_free && dumps[i].end_count <= count)
+                        return 0;
+                    break;
+                end
+                if (!dumps[i].exact)
+                    return 0;
+                if (!dumps[i].contention_free && count < dumps[i].end_count + CLOSURE_MOST)
+                    return 0;
+                carrier = dumps[i].carrier;
+                code    = {1'b0, dumps[i].code[30:0]};
+            end
+            return 1;
+        endfunction
+
+        // LIVE_CARRIER or LIVE_CODE fetched at a count from low to high
+        function string check_live(longint low, longint high, logic [31:0] value, bit is_code, output bit checked);
+            logic [31:0] carrier_low;
+            logic [31:0] code_low;
+            logic [31:0] carrier_high;
+            logic [31:0] code_high;
+            logic [31:0] expected;
+            checked = 0;
+            if (low < start_count || high > last_count)
+                return "";
+            if (!words_at(low, carrier_low, code_low) || !words_at(high, carrier_high, code_high))
+                return "";
+            if (carrier_low !== carrier_high || code_low !== code_high)
+                return "";
+            checked  = 1;
+            if (dumps.size() > 0 && low >= dumps[0].end_count + CLOSURE_SAMPLES)
+                lives_after_dump++;
+            expected = is_code ? code_low : carrier_low;
+            if (value !== expected)
+                return $sformatf("%s %h at count %0d to %0d, expected %h", is_code ? "LIVE_CODE" : "LIVE_CARRIER",
+                                 value, low, high, expected);
+            return "";
+        endfunction
+
+        // SEARCH_STATUS fetched at a count from low to high
+        function string check_search_status(longint low, longint high, logic [31:0] status, output bit checked);
+            period_t     state;
+            period_t     earlier;
+            period_t     unused;
+            logic [15:0] expected;
+            logic [15:0] other;
+            int          lock_count;
+            bit          data_bit;
+            bit          known;
+            checked = 0;
+            if (kind != SESSION_CASE || low < start_count || high > last_count)
+                return "";
+            search_after(high, state, unused);
+            search_after(low, unused, earlier);
+            expected = {state.flags[3], state.flags[2], state.flags[1], state.best_data, state.flags[0],
+                        state.best_pilot};
+            other    = {earlier.flags[3], earlier.flags[2], earlier.flags[1], earlier.best_data, earlier.flags[0],
+                        earlier.best_pilot};
+            if (!search_exact(state) || !search_exact(earlier)) begin
+                expected = expected & 16'hE080;
+                other    = other & 16'hE080;
+                status   = status & 32'hFFFF_E080;
+            end
+            checked = 1;
+            if (status[15:0] !== expected && status[15:0] !== other)
+                return $sformatf("SEARCH_STATUS %h at count %0d to %0d, expected %h (or %h while a pass runs)",
+                                 status, low, high, expected, other);
+
+            // Lock and data bit after every dump whose engine update has surely landed
+            lock_count = lock_initial;
+            data_bit   = data_bit_initial;
+            known      = 1;
+            foreach (dumps[i]) begin
+                if (dumps[i].end_count > low - CLOSURE_MOST && dumps[i].end_count <= high)
+                    return "";
+                if (dumps[i].end_count > high)
+                    break;
+                if (!dumps[i].exact)
+                    known = 0;
+                lock_count = next_lock_count(lock_count, dumps[i].prompt_i, dumps[i].prompt_q,
+                                             dumps[i].pilot_valid, lock_threshold);
+                data_bit   = dumps[i].data_bit;
+            end
+            if (known && (status[16] !== (lock_count >= 8) || status[17] !== data_bit))
+                return $sformatf("SEARCH_STATUS %h at count %0d to %0d: lock %0d and data bit %0d, expected %0d and %0d",
+                                 status, low, high, status[16], status[17], lock_count >= 8, data_bit);
             return "";
         endfunction
 
@@ -365,6 +492,7 @@ package tca_tb_check_pkg;
     class record_checker;
         channel_session sessions [CHANNELS][$];
         int             errors;
+        int             channel_errors [CHANNELS];
         int             streams_checked;
         longint         previous_count;
         bit             sequence_open;
@@ -376,6 +504,7 @@ package tca_tb_check_pkg;
 
         function new();
             errors               = 0;
+            channel_errors       = '{default: 0};
             streams_checked      = 0;
             previous_count       = 0;
             sequence_open        = 0;
@@ -393,18 +522,26 @@ package tca_tb_check_pkg;
                 $display("ERROR: %0.1f ns: %s", $realtime, message);
         endfunction
 
-        // A new session from an epoch count on; the previous one may still hold until fuzzy_until
+        // A new session from an epoch count on; the previous one may still
+        // hold until fuzzy_until. Verilator 5.046 keeps only the latest
+        // element when push_back acts on one queue of this array in place,
+        // so each queue is copied, extended and written back.
         function void clear_sessions();
             channel_session session;
+            channel_session list[$];
             for (int c = 0; c < CHANNELS; c++) begin
                 session = new(c, SESSION_IGNORE, 0);
-                sessions[c].delete();
-                sessions[c].push_back(session);
+                list.delete();
+                list.push_back(session);
+                sessions[c] = list;
             end
         endfunction
 
         function void add(channel_session session);
-            sessions[session.channel].push_back(session);
+            channel_session list[$];
+            list = sessions[session.channel];
+            list.push_back(session);
+            sessions[session.channel] = list;
         endfunction
 
         function channel_session current(int channel);
@@ -443,9 +580,11 @@ package tca_tb_check_pkg;
                 if (epoch_change_pending && step == epoch_length_next) begin
                     epoch_length         = epoch_length_next;
                     epoch_change_pending = 0;
-                end else if (gap_allowed && step > 0 && step % epoch_length == 0)
+                end else if (step == epoch_length)
+                    ;
+                else if (gap_allowed && step > 0 && step % epoch_length == 0)
                     gap_allowed = 0;
-                else if (step != epoch_length)
+                else
                     report($sformatf("epoch ending at count %0d follows %0d by %0d samples, expected %0d",
                                      count, previous_count, step, epoch_length));
             end
@@ -470,9 +609,13 @@ package tca_tb_check_pkg;
                     other = sessions[c][index - 1].check(count, stream.words[c]);
                     if (other == "")
                         message = "";
+                    else
+                        message = {message, "; for the session before: ", other};
                 end
-                if (message != "")
-                    report($sformatf("channel %0d epoch count %0d: %s [session %0d of %0d, kind %0d, from %0d]", c, count, message, index, sessions[c].size(), sessions[c][index].kind, sessions[c][index].from_count));
+                if (message != "") begin
+                    channel_errors[c]++;
+                    report($sformatf("channel %0d epoch count %0d: %s", c, count, message));
+                end
             end
         endfunction
     endclass

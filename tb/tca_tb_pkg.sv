@@ -19,9 +19,12 @@ package tca_tb_pkg;
 
     localparam bit [31:0] CHIP_ID = {24'h7CA000, 8'(LANES)};
 
+    // Shortest chip reset of the interface specification, section 2.1
+    localparam realtime CHIP_RESET_MINIMUM_NS = 200.0;
+
     // Loop closure in samples without contention, and the longest with it
     localparam int CLOSURE_SAMPLES     = 11;
-    localparam int CLOSURE_MOST        = CLOSURE_SAMPLES + (4 * (CHANNELS - 1) + 2) / 3;
+    localparam int CLOSURE_MOST        = (3 * CLOSURE_SAMPLES + 4 * (CHANNELS - 1)) / 3;
     localparam int START_LEAD_MINIMUM  = 16;
 
     // ========================================================================
@@ -298,7 +301,7 @@ package tca_tb_pkg;
     // Model results
     // ========================================================================
 
-    // One loop dump, its end as a SAMPLE_COUNT
+    // One loop dump, its end as a SAMPLE_COUNT, and the data bit it gave
     typedef struct packed {
         longint      end_count;
         logic [31:0] carrier;
@@ -308,6 +311,7 @@ package tca_tb_pkg;
         logic        pilot_valid;
         logic        exact;
         logic        contention_free;
+        logic        data_bit;
     } dump_t;
 
     // One code period end; flags [0] pilot valid, [1] data valid, [2] pilot frozen, [3] data frozen
@@ -322,7 +326,8 @@ package tca_tb_pkg;
     class record_stream;
         realtime     strobe_time;
         longint      strobe_cycle;
-        longint      latency_ps;
+        longint      latency;
+        longint      valid_count;
         logic [31:0] words [CHANNELS][RECORD_WORDS];
 
         function logic [31:0] epoch_count();

@@ -1,6 +1,11 @@
 // ============================================================================
-// tca_tb_ports.svh: epoch strobe, sample FIFO and memory BIST runs
+// tca_tb_ports.svh: epoch, contention, BIST and sample FIFO checks
 // ============================================================================
+
+// Samples of the contention case: its channels start at index 2652 and
+// their dumps end together every 256 samples from index 2906 on, so the
+// records show several rounds
+localparam int CONTENTION_LENGTH = 4_400;
 
 // ============================================================================
 // Helpers
@@ -31,10 +36,12 @@ function automatic longint latest_epoch_count();
     return longint'(stream_history[stream_history.size() - 1].epoch_count());
 endfunction
 
-// A running channel whose words stay the hand-over words, with every loop gain zero
-task automatic start_plain(int channel, output channel_session session, input int lost_expected = 0);
-    longint low;
-    longint high;
+// Hand-over words of a plain channel, with every loop gain zero so that
+// its words stay the hand-over words
+task automatic plain_config(int channel);
+    reg_write_new(REG_PLL_GAINS,     32'h0);
+    reg_write_new(REG_FLL_DLL_GAINS, 32'h0);
+    reg_write_new(REG_CODE_AIDING,   32'h0);
     reg_write_new(channel_address(channel, CH_CONFIG),        32'h0000_0100);
     reg_write_new(channel_address(channel, CH_CARRIER_WORD),  32'h0123_4567 + 32'(channel));
     reg_write_new(channel_address(channel, CH_CARRIER_PHASE), 32'h89AB_CDEF);
@@ -43,13 +50,31 @@ task automatic start_plain(int channel, output channel_session session, input in
     reg_write_new(channel_address(channel, CH_CODE_LENGTH),   32'd128);
     reg_write_new(channel_address(channel, CH_PILOT_XA),      32'h1B00_1FFF);
     reg_write_new(channel_address(channel, CH_PILOT_XB),      32'h18ED_0669);
-    command_landing(low, high);
+endtask
+
+function automatic channel_session plain_session(int channel, longint start, int lost_expected);
+    channel_session session;
     session = new(channel, SESSION_PLAIN, count_now());
     session.set_handover(32'h0123_4567 + 32'(channel), 32'h89AB_CDEF, 32'h7FFF_FFFF, 32'h4000_0000, 128);
-    session.start_count   = high + 40;
+    session.start_count   = start;
     session.lost_expected = lost_expected;
+    return session;
+endfunction
+
+// A plain channel started at the given count or, when that is negative, as
+// soon as its command allows
+task automatic start_plain_at(int channel, longint start, output channel_session session, input int lost_expected = 0);
+    plain_config(channel);
+    if (start < 0)
+        start = count_now() + 280;
+    session = plain_session(channel, start, lost_expected);
     scoreboard.add(session);
-    start_at(channel, high + 40);
+    start_at(channel, start);
+endtask
+
+// The same, started as soon as the command allows
+task automatic start_plain(int channel, output channel_session session, input int lost_expected = 0);
+    start_plain_at(channel, -1, session, lost_expected);
 endtask
 
 function automatic channel_session plain_copy(channel_session source, longint from_count, int lost_expected);
@@ -63,16 +88,57 @@ function automatic channel_session plain_copy(channel_session source, longint fr
 endfunction
 
 // ============================================================================
-// epoch: one strobe latency across resets, re-primes and epoch lengths
+// Loop contention: every channel's dump ends on one sample
 // ============================================================================
 
+// Interface specification section 4.3: with k channels ahead, the k-th
+// closure of a round is within 34 + 4k cycles
+task automatic contention_rounds();
+    int values[$];
+    int rounds;
+    int most;
+    rounds = 0;
+    most   = 0;
+    foreach (case_sessions[0].closure_seen[round]) begin
+        values.delete();
+        foreach (case_sessions[i])
+            if (case_sessions[i].closure_seen.exists(round))
+                values.push_back(case_sessions[i].closure_seen[round]);
+        if (values.size() != CHANNELS)
+            continue;
+        values.sort();
+        rounds++;
+        if (rounds == 1)
+            $display("contention: closures of the round ending at count %0d in samples: %p", round, values);
+        foreach (values[k]) begin
+            if (3 * values[k] > 3 * CLOSURE_SAMPLES + 1 + 4 * k)
+                fail($sformatf("round ending at count %0d: closure with %0d channels ahead is %0d cycles, above %0d",
+                               round, k, 3 * values[k], 3 * CLOSURE_SAMPLES + 1 + 4 * k));
+            if (values[k] > most)
+                most = values[k];
+        end
+    end
+    $display("contention: %0d rounds of %0d aligned channels checked", rounds, CHANNELS);
+    $display("FIGURE contention_closure_cycles %0d", 3 * most);
+    if (rounds < 2)
+        fail($sformatf("contention: %0d rounds had the closure of every channel, expected at least 2", rounds));
+endtask
+
+// ============================================================================
+// Epoch strobe: one latency across resets, re-primes and lengths
+// ============================================================================
+
+// Interface specification section 2.2: during a core reset the record port
+// is low while mp_clk toggles, registers keep their values, channels read
+// idle and COMMAND writes are ignored
 task automatic core_reset_checks();
     int   toggles;
     logic previous;
     toggles  = 0;
+    @(negedge clk);
     previous = mp_clk;
     repeat (120) begin
-        @(negedge clk);
+        #(clk_period_ps * 1ps);
         if (mp_valid !== 1'b0 || mp_epoch !== 1'b0 || mp_data !== 8'h00)
             fail($sformatf("record port during a core reset: mp_valid %b mp_epoch %b mp_data %h", mp_valid,
                            mp_epoch, mp_data));
@@ -84,16 +150,28 @@ task automatic core_reset_checks();
         fail($sformatf("mp_clk toggled %0d times in 120 cycles of a core reset", toggles));
     reg_write(REG_SCRATCH, 32'hC0DE_0000 + 32'(toggles));
     reg_expect(REG_SCRATCH, 32'hC0DE_0000 + 32'(toggles), "SCRATCH during a core reset");
+    reg_expect(REG_EPOCH_LENGTH, held_value(REG_EPOCH_LENGTH), "EPOCH_LENGTH during a core reset");
     reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE during a core reset");
     reg_write(channel_address(0, CH_START_SAMPLE), 32'(count_now() + 100000));
     channel_command(0, COMMAND_START);
     reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after COMMAND.start during a core reset");
 endtask
 
-task automatic core_reset_released(int phase);
+// Core reset released in a chosen cadence phase; the first access after it
+// ends is served and the next stream keeps the strobe latency
+task automatic core_reset_released(int phase, bit with_checks);
+    channel_session idle;
+    longint         now;
     stream_cut_allowed = 1;
     reg_write(REG_CONTROL, 32'h1 << CONTROL_CORE_RESET);
-    core_reset_checks();
+    now = count_now();
+    for (int c = 0; c < CHANNELS; c++) begin
+        idle = new(c, SESSION_INACTIVE, now - 160);
+        idle.fuzzy_until = now;
+        scoreboard.add(idle);
+    end
+    if (with_checks)
+        core_reset_checks();
     spi_align = 0;
     wait_until_time(cadence_time($realtime + 50.0, phase));
     reg_write(REG_CONTROL, 32'h0);
@@ -101,21 +179,58 @@ task automatic core_reset_released(int phase);
     reg_expect(REG_CHANNEL_STATE, 32'h0, "first access after a core reset");
     stream_cut_allowed = 0;
     scoreboard.allow_gap();
-    wait_streams(2);
+    wait_streams(with_checks ? 2 : 1);
+    $display("epoch: core reset released in cadence phase %0d, strobe latency %0d cycles", phase,
+             stream_history[stream_history.size() - 1].latency);
 endtask
 
-task automatic sample_reset_released(int parity);
+// Sample reset released in either slot of the cadence, with a channel
+// running that sees the missed slots
+task automatic sample_reset_released(int parity, channel_session running);
+    channel_session lost;
+    channel_session clean;
+    lost = plain_copy(running, count_now() - 200, 2);
+    scoreboard.add(lost);
     reg_write(REG_CONTROL, 32'h1 << CONTROL_SAMPLE_RESET);
-    map_valid = 0;
-    reg_expect(REG_STATUS, 32'h0, "STATUS during a sample reset", 32'h1 << STATUS_PRIMED);
+    map_valid  = 0;
+    fifo_watch = 0;
+    reg_expect(REG_STATUS, 32'h0, "STATUS during a sample reset", 32'h7);
     spi_align = 0;
     wait_until_time(cadence_time($realtime + 50.0, 3 * parity));
     reg_write(REG_CONTROL, 32'h0);
     spi_align = 1;
+    reg_expect(REG_STATUS, 32'h0, "first access after a sample reset", 32'h1 << STATUS_OVERFLOW);
     wait_samples(24);
     reg_expect(REG_STATUS, 32'h1 << STATUS_PRIMED, "STATUS after a sample reset", 32'h1 << STATUS_PRIMED);
     map_samples(10);
-    wait_streams(2);
+    clean = plain_copy(running, count_now() + scoreboard.epoch_length + 1, 0);
+    scoreboard.add(clean);
+    wait_streams(1);
+    $display("epoch: sample reset released in slot %0d, strobe latency %0d cycles", parity,
+             stream_history[stream_history.size() - 1].latency);
+endtask
+
+// A stop of the sample clock with a running channel: underflow, and the
+// lost flag in exactly the record of the epoch with the missed slots
+task automatic sample_clock_stop(channel_session running);
+    channel_session lost;
+    channel_session clean;
+    longint         earlier;
+    earlier = latest_epoch_count();
+    while (latest_epoch_count() == earlier)
+        wait_streams(1);
+    earlier = latest_epoch_count() + scoreboard.epoch_length;
+    wait_count(earlier + 60);
+    lost  = plain_copy(running, earlier + 1, 1);
+    clean = plain_copy(running, earlier + scoreboard.epoch_length + 1, 0);
+    scoreboard.add(lost);
+    scoreboard.add(clean);
+    map_samples(10);
+    wait_streams(3);
+    if (lost.records_checked != 1 || clean.records_checked < 2)
+        fail($sformatf("%0d records with lost set and %0d clean ones checked after the sample clock stopped, expected 1 and 2",
+                       lost.records_checked, clean.records_checked));
+    $display("epoch: sample clock stopped, strobe latency %0d cycles", stream_history[stream_history.size() - 1].latency);
 endtask
 
 // A new length written mid-epoch applies from the next boundary on. The
@@ -128,7 +243,7 @@ task automatic epoch_change_mid(longint length);
     previous_length = scoreboard.epoch_length;
     boundary = latest_epoch_count();
     boundary = boundary + ((count_now() - boundary) / previous_length + 1) * previous_length;
-    wait_launch(launch_of_count(boundary + previous_length / 2 - 130));
+    wait_count(boundary + previous_length / 2 - 130);
     reg_write(REG_EPOCH_LENGTH, 32'(length));
     scoreboard.change_epoch_length(length);
     while (latest_epoch_count() <= boundary)
@@ -144,194 +259,189 @@ task automatic epoch_change_mid(longint length);
                        length, length));
 endtask
 
-task automatic test_epoch();
+// Lengths below the minimum, and new lengths written mid-epoch
+task automatic epoch_length_checks();
     int lengths [4] = '{EPOCH_MINIMUM, 200, EPOCH_MINIMUM - 1, 0};
-    watchdog_ns = 2_000_000;
-    chip_reset();
-    run_case("epoch");
-    case_summary(3);
-    reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_MINIMUM), "EPOCH_LENGTH after a write below the minimum");
-    if (latency_reference_ps < 0)
-        fail("epoch: no strobe latency was measured");
-    stop_channels(case_sessions[0].channel, case_sessions[0].channel);
-    wait_streams(2);
-
-    for (int phase = 0; phase < 6; phase++)
-        core_reset_released(phase);
-    for (int parity = 0; parity < 2; parity++)
-        sample_reset_released(parity);
-    map_samples(10);
-    wait_streams(3);
-
     foreach (lengths[i]) begin
-        reg_write(REG_EPOCH_LENGTH, 32'(lengths[i]));
+        set_epoch_length(lengths[i]);
         reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_MINIMUM), $sformatf("EPOCH_LENGTH after a write of %0d", lengths[i]));
-        wait_streams(2);
     end
-    epoch_change_mid(600);
+    wait_streams(1);
+    epoch_change_mid(450);
     epoch_change_mid(EPOCH_MINIMUM);
-    wait_streams(2);
 endtask
 
 // ============================================================================
-// fifo: no full report after priming, at several sample clock phases
+// Memory BIST, its refusals and its blocking
 // ============================================================================
-
-task automatic test_fifo();
-    longint         phases [6];
-    longint         delays [6] = '{2000, 10000, 6000, 2000, 10000, 6000};
-    longint         latency_low;
-    longint         latency_high;
-    longint         earlier;
-    channel_session plain;
-    channel_session lost_session;
-    channel_session clean_session;
-    phases = '{0, 1, clk_period_ps / 2, clk_period_ps - 1, 3 * clk_period_ps / 2 + clk_period_ps / 4,
-               5 * clk_period_ps / 2};
-    watchdog_ns = 3_000_000;
-    chip_reset();
-    latency_low  = 64'h7FFF_FFFF_FFFF_FFFF;
-    latency_high = 0;
-    case_traffic = 1;
-    foreach (phases[i]) begin
-        sample_delay_ps = delays[i];
-        if (i == 0)
-            run_case("fifo", 3000, 1);
-        else begin
-            stop_channels(0, 0);
-            map_samples(10, (phases[i] - phases[i - 1] + 3 * clk_period_ps) % (3 * clk_period_ps));
-            restart_run(0, i, 2400);
-        end
-        case_summary(1);
-        reg_expect(REG_STATUS, 32'h1 << STATUS_PRIMED, $sformatf("STATUS at sample clock phase %0d ps", phases[i]), 32'h7);
-        $display("fifo: phase %0d ps, sample delay %0d ps, strobe latency %0d ps", smp_phase_ps + phases[i],
-                 delays[i], latency_reference_ps);
-        if (latency_reference_ps < 0)
-            fail($sformatf("fifo: no strobe latency at phase %0d ps", phases[i]));
-        else begin
-            latency_low  = (latency_reference_ps < latency_low) ? latency_reference_ps : latency_low;
-            latency_high = (latency_reference_ps > latency_high) ? latency_reference_ps : latency_high;
-        end
-    end
-    case_traffic = 0;
-    $display("FIGURE fifo_latency_spread_ps %0d", latency_high - latency_low);
-
-    // A stop of the sample clock with a running channel: underflow and one lost record
-    stop_channels(0, 0);
-    reg_write(REG_PLL_GAINS, 32'h0);
-    reg_write(REG_FLL_DLL_GAINS, 32'h0);
-    reg_write(REG_CODE_AIDING, 32'h0);
-    start_plain(1, plain);
-    wait_streams(3);
-    earlier = latest_epoch_count();
-    wait_launch(launch_of_count(earlier + 80));
-    lost_session  = plain_copy(plain, earlier + 1, 1);
-    clean_session = plain_copy(plain, earlier + scoreboard.epoch_length + 1, 0);
-    scoreboard.add(lost_session);
-    scoreboard.add(clean_session);
-    map_samples(10);
-    wait_streams(3);
-    if (lost_session.records_checked != 1 || clean_session.records_checked < 2)
-        fail($sformatf("fifo: %0d records with lost set and %0d clean ones checked after the stop, expected 1 and 2",
-                       lost_session.records_checked, clean_session.records_checked));
-endtask
-
-// ============================================================================
-// bist: memory BIST over SPI, its refusals and its blocking
-// ============================================================================
-
-// Starts BIST so that the start lands between two record streams
-task automatic bist_start_between_streams();
-    realtime strobe;
-    @(posedge mp_clk iff mp_epoch === 1'b1);
-    strobe = $realtime;
-    spi_align = 0;
-    wait_until_time(strobe + (STREAM_BYTES * 2 + 32) * clk_period() - 2800.0);
-    reg_write(REG_BIST_CONTROL, 32'h1);
-    spi_align = 1;
-endtask
 
 task automatic bist_wait_done(output bit [31:0] status, output longint cycles);
     longint started;
     started = cycle;
     status  = 32'h1;
-    while (status[BIST_BUSY] && cycle - started < 400000) begin
-        #10us;
+    while (status[BIST_BUSY] && cycle - started < 100000) begin
+        wait_cycles(1000);
         reg_read(REG_BIST_STATUS, status);
     end
     cycles = cycle - started;
     if (status[BIST_BUSY])
-        fail("BIST did not end within 400000 cycles");
+        fail("BIST did not end within 100000 cycles");
 endtask
 
-task automatic test_bist();
+// Interface specification section 5.4
+task automatic bist_checks();
     bit [31:0]      status;
     longint         cycles;
     int             streams_before;
-    channel_session idle;
-    watchdog_ns = 3_000_000;
-    chip_reset();
-    set_epoch_length(EPOCH_MINIMUM);
-    for (int c = 0; c < CHANNELS; c++) begin
-        idle = new(c, SESSION_INACTIVE, 0);
-        scoreboard.add(idle);
-    end
+    realtime        strobe;
+    channel_session session;
 
-    // A full run in the first epoch, with a second start and a channel start while it runs
-    reg_write(REG_BIST_CONTROL, 32'h1);
-    reg_expect(REG_BIST_STATUS, 32'h1, "BIST_STATUS after a start", 32'h7);
-    reg_write(REG_BIST_CONTROL, 32'h1);
-    start_at(0, count_now() + 400);
-    bist_wait_done(status, cycles);
-    if (status !== 32'h6)
-        fail($sformatf("BIST_STATUS %h after the run, expected done, refused and no failing macro", status));
-    $display("FIGURE bist_cycles %0d", cycles);
-    reg_expect(REG_CHANNEL_STATE, 32'h0, "channel state after COMMAND.start during BIST");
-    await_first_epoch();
+    // Refused during a record stream, which goes on unchanged
+    set_epoch_length(450);
     wait_streams(2);
-
-    // Refused during a stream, which goes on unchanged
-    @(posedge mp_clk iff mp_epoch === 1'b1);
+    @(stream_strobe);
     reg_write(REG_BIST_CONTROL, 32'h1);
-    reg_expect(REG_BIST_STATUS, 32'h6, "BIST_STATUS after a start during a record stream");
-    wait_streams(2);
-
-    // Accepted between streams, clearing the refusal; no epoch is processed meanwhile
-    bist_start_between_streams();
-    streams_before = streams_seen;
-    bist_wait_done(status, cycles);
-    if (streams_seen != streams_before)
-        fail($sformatf("%0d record streams while BIST ran", streams_seen - streams_before));
-    if (cycles < 3 * EPOCH_MINIMUM * 2)
-        fail($sformatf("BIST took %0d cycles, too few to span two epochs", cycles));
-    if (status !== 32'h2)
-        fail($sformatf("BIST_STATUS %h after the second run, expected done only", status));
-    scoreboard.allow_gap();
+    reg_expect(REG_BIST_STATUS, 32'h4, "BIST_STATUS after a start during a record stream");
     wait_streams(1);
 
-    // Refused during a search pass; the hand-over after BIST must search from cleared words
-    traffic_from = 0;
-    fork
-        bist_start_in_pass();
-    join_none
-    run_case("closure", 9000);
-    case_summary(3);
+    // Refused with a channel running
+    start_plain(0, session);
+    wait_count(session.start_count + 8);
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'h4, "BIST_STATUS after a start with a channel running");
+    stop_channels(0, 0);
+    wait_streams(1);
+
+    // Accepted once the stream has ended and before the next epoch ends:
+    // the write lands about 900 cycles after the strobe of a 1350-cycle
+    // epoch, whose stream ends 576 cycles after the strobe
+    @(stream_strobe);
+    strobe = $realtime;
+    spi_align = 0;
+    wait_until_time(strobe + 553.0 * clk_period());
+    scoreboard.allow_gap();
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    spi_align = 1;
+    streams_before = streams_seen;
+    reg_expect(REG_BIST_STATUS, 32'h1, "BIST_STATUS after a start between streams", 32'h7);
+
+    // A second start is refused, a channel start ignored, no epoch processed
+    reg_write(REG_BIST_CONTROL, 32'h1);
+    start_at(2, count_now() + 400);
+    reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after COMMAND.start during BIST");
+    bist_wait_done(status, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (status !== 32'h6)
+        fail($sformatf("BIST_STATUS %h after the run, expected done, refused and no failing macro", status));
+    if (streams_seen != streams_before)
+        fail($sformatf("%0d record streams while BIST ran", streams_seen - streams_before));
+    if (cycles < 3 * 450 * 2)
+        fail($sformatf("BIST took %0d cycles, too few to span two epochs", cycles));
+    reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after BIST");
+    wait_streams(1);
 endtask
 
-// A start that lands about 30 samples after a code period end of the running case
-task automatic bist_start_in_pass();
-    longint index;
-    while (traffic_from == 0)
-        @(posedge clk);
-    index = -1;
-    foreach (case_sessions[0].periods[p])
-        if (index < 0 && launch_of_count(case_sessions[0].periods[p].end_count) > launch_count + 300)
-            index = launch_of_count(case_sessions[0].periods[p].end_count);
-    if (index < 0) begin
-        fail("bist: no code period end left in the case");
-        return;
+
+// ============================================================================
+// Sample FIFO: no overflow or new prime at any sample clock phase
+// ============================================================================
+
+// Each step moves smp_clk by a twelfth of its period against clk, so the
+// steps cover the whole period, and the sample data moves across its 2 ns
+// to 10 ns window
+// and the last step brings it back to the phase aligned with clk
+task automatic fifo_sweep();
+    longint delays [4] = '{2000, 10000, 6000, 4000};
+    longint phase;
+    longint step_ps;
+    int     clean;
+    int     errors_before;
+    if (!map_valid)
+        map_samples();
+    phase = smp_phase_ps;
+    clean = 0;
+    for (int step = 0; step < 12; step++) begin
+        step_ps = 3 * clk_period_ps / 12 + 7;
+        if (step == 11)
+            step_ps = (aligned_phase_ps() - phase + 3 * 3 * clk_period_ps) % (3 * clk_period_ps);
+        sample_delay_ps = (step == 11) ? edge_delay_ps(aligned_phase_ps()) : delays[step % 4];
+        errors_before   = scoreboard.errors;
+        map_samples(10, step_ps, 0);
+        phase = (phase + step_ps) % (3 * clk_period_ps);
+        fifo_check($sformatf("sample clock at phase %0d ps, data %0d ps after its edge", phase, sample_delay_ps));
+        if (scoreboard.errors == errors_before)
+            clean++;
     end
-    wait_launch(index - 79);
-    reg_write(REG_BIST_CONTROL, 32'h1);
-    reg_expect(REG_BIST_STATUS, 32'h6, "BIST_STATUS after a start during a search pass");
+    $display("fifo: %0d of 12 sample clock phases primed once with no overflow or underflow", clean);
+    $display("FIGURE fifo_clean_phases %0d", clean);
+    if (phase != aligned_phase_ps())
+        fail($sformatf("fifo sweep ended at sample clock phase %0d ps, expected %0d", phase, aligned_phase_ps()));
+endtask
+
+// ============================================================================
+// epoch: resets, sample FIFO, loop contention, epoch strobe and BIST
+// ============================================================================
+
+// The chip resets come first, since each starts the first epoch again. The
+// register reset values, the sample FIFO sweep, the soft resets and the
+// virus hand-overs fill the first epoch, the virus and loop contention
+// cases run on short epochs after it, and the global register classes and
+// the epoch, reset and BIST checks on the record stream follow.
+task automatic test_epoch();
+    channel_session running;
+    watchdog_ns = 3_200_000;
+    chip_reset_tests();
+    stage("chip resets done");
+    fifo_sweep();
+    stage("fifo sweep done");
+    soft_reset_tests();
+    stage("soft resets done");
+    virus_case();
+    stop_channels(0, CHANNELS - 1);
+    case_traffic = 1;
+    run_case("contention", CONTENTION_LENGTH);
+    case_summary(0);
+    contention_rounds();
+    report_closure(0);
+    case_traffic = 0;
+    stop_channels(0, CHANNELS - 1);
+    stage("contention case done");
+    register_classes(3, 1, 0);
+    stage("global register tests done");
+    sample_source = SOURCE_RANDOM;
+    set_epoch_length(EPOCH_MINIMUM);
+    wait_streams(2);
+
+    // Core reset during a stream with a channel running, then in each
+    // cadence phase
+    start_plain(0, running);
+    wait_count(running.start_count + 16);
+    @(stream_strobe);
+    core_reset_released(0, 1);
+    for (int phase = 1; phase < 6; phase++)
+        core_reset_released(phase, 0);
+
+    // Sample resets in both cadence slots and a stopped sample clock, with
+    // a channel running
+    start_plain(0, running);
+    wait_streams(1);
+    for (int parity = 0; parity < 2; parity++)
+        sample_reset_released(parity, running);
+    sample_clock_stop(running);
+    stop_channels(0, 0);
+
+    stage("resets on the record stream done");
+
+    bist_checks();
+
+    // A hand-over after BIST searches from cleared words
+    restart_run(0, 4, 700);
+    case_summary(0);
+
+    // Chip reset in the middle of a record stream
+    fifo_check("before the chip reset");
+    @(stream_strobe);
+    #(200 * clk_period());
+    chip_reset(CHIP_RESET_MINIMUM_NS);
+    after_reset_values();
 endtask

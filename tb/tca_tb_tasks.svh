@@ -1,6 +1,8 @@
 // ============================================================================
-// tca_tb_tasks.svh: SPI access, sample mapping, case loading and hand-over
+// tca_tb_tasks.svh: waits, SPI access, chip reset and sample mapping
 // ============================================================================
+
+localparam realtime SPI_PERIOD = 50.0;
 
 // ============================================================================
 // Failures and waits
@@ -10,12 +12,20 @@ function automatic void fail(string message);
     scoreboard.report(message);
 endfunction
 
+// Progress line for the run's log
+function automatic void stage(string what);
+    $display("stage: %s at count %0d, cycle %0d", what, count_now(), cycle);
+endfunction
+
 task automatic wait_cycles(longint count);
-    repeat (count)
-        @(posedge clk);
+    #(count * clk_period_ps * 1ps);
 endtask
 
+// Sleeps through all but the last launch before waking on each one, so the
+// simulator does not resume this process every sample period
 task automatic wait_launch(longint index);
+    if (smp_running && index - launch_count > 2)
+        #((index - launch_count - 2) * 3 * clk_period_ps * 1ps);
     while (launch_count < index)
         @(sample_launched);
 endtask
@@ -31,25 +41,8 @@ task automatic wait_streams(int count);
         @(stream_done);
 endtask
 
-// The first epoch after a chip reset keeps the reset length, so a shorter
-// length written after the reset applies only from its end on. This waits
-// until the count is the given number of samples short of that end.
-task automatic await_first_epoch(longint short_of = 0);
-    if (streams_seen > streams_at_reset)
-        return;
-    if (!map_valid)
-        map_samples();
-    wait_launch(launch_of_count(EPOCH_DEFAULT - short_of));
-endtask
-
-task automatic set_epoch_length(longint length);
-    reg_write(REG_EPOCH_LENGTH, 32'(length));
-    scoreboard.change_epoch_length(longint'(stored_value(REG_EPOCH_LENGTH, 32'(length))));
-endtask
-
 task automatic wait_spi_idle();
-    while (spi_active)
-        @(posedge clk);
+    wait (!spi_request);
 endtask
 
 // SAMPLE_COUNT that the latest launched sample will carry
@@ -61,74 +54,41 @@ function automatic longint launch_of_count(longint count);
     return map_launch + (count - map_count);
 endfunction
 
+// Waits until the latest launched sample carries the given count
+task automatic wait_count(longint count);
+    wait_launch(launch_of_count(count));
+endtask
+
+// The first epoch after a chip reset keeps the reset length, so a length
+// written after the reset applies only from the end of that epoch on
+function automatic longint first_epoch_end();
+    return longint'(EPOCH_DEFAULT) - 1;
+endfunction
+
+task automatic set_epoch_length(longint length);
+    reg_write(REG_EPOCH_LENGTH, 32'(length));
+    scoreboard.change_epoch_length(longint'(stored_value(REG_EPOCH_LENGTH, 32'(length))));
+endtask
+
 // ============================================================================
 // SPI transfers
 // ============================================================================
 
-localparam realtime SPI_HALF = 25.0;
-
-// spi_miso follows the weak bench driver both ways only when the chip does not drive it
-task automatic miso_floating(output bit floating);
-    miso_probe = 1'b0;
-    #1ps;
-    floating = (spi_miso === 1'b0);
-    miso_probe = 1'b1;
-    #1ps;
-    floating = floating && (spi_miso === 1'b1);
+// Hands one transfer to the SPI host and returns at once
+task automatic spi_launch(bit [7:0] command, bit [15:0] address, bit [31:0] data, int stop_after = 0);
+    wait (!spi_request);
+    spi_job_command = command;
+    spi_job_address = address;
+    spi_job_data    = data;
+    spi_job_stop    = stop_after;
+    spi_request     = 1;
 endtask
 
-// One transfer in mode 0. Bits beyond stop_after are not sent: the chip
-// select rises after that many rising edges of spi_sclk.
 task automatic spi_transfer(input bit [7:0] command, input bit [15:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, input int stop_after = 0);
-    bit [63:0] frame;
-    int        total;
-    bit        is_read;
-    bit        floating;
-    spi_active = 1;
-    is_read   = (command == 8'h03);
-    total     = is_read ? 64 : 56;
-    frame     = is_read ? {command, address, 40'h0} : {command, address, data, 8'h0};
-    read_data = 0;
-    if (stop_after > 0 && stop_after < total)
-        total = stop_after;
-
-    if (spi_align) begin
-        @(posedge clk);
-        #(spi_phase_ps * 1ps);
-    end
-
-    // Chip select and the first bit
-    miso_probe = 1'b1;
-    spi_cs_n   = 1'b0;
-    spi_mosi   = frame[63];
-    #(SPI_HALF);
-
-    for (int b = 0; b < total; b++) begin
-        if (judging && is_read && b < 32 && spi_miso !== 1'b0)
-            fail($sformatf("spi_miso %b before the read data of address %h (bit %0d)", spi_miso, address, b));
-        if (is_read && b >= 32)
-            read_data = {read_data[30:0], spi_miso};
-        spi_sclk = 1'b1;
-        #(SPI_HALF);
-        spi_sclk = 1'b0;
-        if (b == total - 1)
-            break;
-        #(spi_mosi_delay_ps * 1ps);
-        spi_mosi = frame[62 - b];
-        #(SPI_HALF - spi_mosi_delay_ps / 1000.0);
-    end
-
-    // Chip select high for the gap
-    #(spi_cs_delay_ps * 1ps);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    spi_transfers++;
-    #(spi_gap_ns * 1ns);
-    miso_floating(floating);
-    if (judging && !floating)
-        fail("spi_miso driven with spi_cs_n high, expected high impedance");
-    spi_active = 0;
+    spi_launch(command, address, data, stop_after);
+    wait (!spi_request);
+    read_data = spi_job_result;
 endtask
 
 task automatic reg_write(bit [15:0] address, bit [31:0] data);
@@ -148,13 +108,16 @@ task automatic reg_expect(bit [15:0] address, bit [31:0] expected, string what, 
         fail($sformatf("%s: address %h read %h, expected %h (mask %h)", what, address, data, expected, mask));
 endtask
 
+// Value that an RW register holds: the latest write, or after a chip reset its reset value
+function automatic bit [31:0] held_value(bit [15:0] address);
+    bit [15:0] word_address;
+    word_address = {address[15:2], 2'b00};
+    return shadow.exists(word_address) ? stored_value(word_address, shadow[word_address]) : reset_value(word_address);
+endfunction
+
 // Hand-over writes that would store the value the register already holds are left out
 task automatic reg_write_new(bit [15:0] address, bit [31:0] data);
-    bit [15:0] word_address;
-    bit [31:0] held;
-    word_address = {address[15:2], 2'b00};
-    held = shadow.exists(word_address) ? stored_value(word_address, shadow[word_address]) : reset_value(word_address);
-    if (register_access(word_address) == ACCESS_RW && held == stored_value(word_address, data))
+    if (register_access(address) == ACCESS_RW && held_value(address) == stored_value(address, data))
         return;
     reg_write(address, data);
 endtask
@@ -167,19 +130,20 @@ endtask
 // Chip reset
 // ============================================================================
 
-// Interface specification, section 2.2: the record port is low and spi_miso
+// Interface specification section 2.2: the record port is low and spi_miso
 // high impedance while the chip reset is asserted
 task automatic reset_port_checks();
     bit floating;
     #(2 * clk_period_ps * 1ps);
+    @(negedge clk);
     while (rst_n === 1'b0) begin
-        @(negedge clk);
+        #(clk_period_ps * 1ps);
         if (rst_n !== 1'b0)
             break;
         if (mp_clk !== 1'b0 || mp_data !== 8'h00 || mp_valid !== 1'b0 || mp_epoch !== 1'b0)
             fail($sformatf("record port during the chip reset: mp_clk %b mp_data %h mp_valid %b mp_epoch %b",
                            mp_clk, mp_data, mp_valid, mp_epoch));
-        if (!spi_active) begin
+        if (!spi_request && spi_cs_n === 1'b1 && $realtime - spi_cs_edge_time >= 2.0 * SPI_PERIOD) begin
             miso_floating(floating);
             if (!floating)
                 fail("spi_miso driven during the chip reset, expected high impedance");
@@ -201,13 +165,14 @@ task automatic chip_reset_release();
     bit [31:0] id;
     wait_spi_idle();
     rst_n = 1'b1;
-    streams_at_reset = streams_seen;
+    release_cycle     = cycle;
     shadow.delete();
-    map_valid            = 0;
-    latency_reference_ps = -1;
+    map_valid         = 0;
+    fifo_watch        = 0;
+    latency_reference = -1;
     scoreboard.clear_sessions();
     scoreboard.restart_sequence(EPOCH_DEFAULT);
-    #(100ns - SPI_HALF * 1ns);
+    #(100ns - SPI_PERIOD / 2.0 * 1ns);
     judging   = 1;
     spi_align = 0;
     reg_read(REG_ID, id);
@@ -232,6 +197,7 @@ endtask
 // Stops smp_clk after a rising edge for the given number of periods, moving
 // its phase by shift_ps, and resumes it.
 task automatic stop_sample_clock(int periods, longint shift_ps = 0);
+    fifo_watch = 0;
     @(posedge smp_clk);
     #((sample_delay_ps + 500) * 1ps);
     smp_running = 0;
@@ -245,15 +211,15 @@ task automatic stop_sample_clock(int periods, longint shift_ps = 0);
 endtask
 
 // Interface specification, section 4.1: after a stop of at least eight
-// periods the sample on the pins during the stop carries PRIME_COUNT.
-task automatic map_samples(int periods = 10, longint shift_ps = 0);
+// periods the sample on the pins during the stop carries PRIME_COUNT. The
+// SAMPLE_COUNT read confirms that mapping, and the steps of the fifo sweep
+// leave it out.
+task automatic map_samples(int periods = 10, longint shift_ps = 0, bit count_check = 1);
     bit [31:0] prime;
     bit [31:0] status;
     bit [31:0] sample_count;
     longint    earlier;
     stop_sample_clock(periods, shift_ps);
-    if (shift_ps != 0)
-        latency_reference_ps = -1;
     wait_samples(24);
     reg_read(REG_PRIME_COUNT, prime);
     reg_read(REG_STATUS, status);
@@ -263,13 +229,40 @@ task automatic map_samples(int periods = 10, longint shift_ps = 0);
         fail($sformatf("STATUS %h after a stop of %0d sample periods, expected underflow", status, periods));
     if (status[STATUS_OVERFLOW])
         fail($sformatf("STATUS %h reports an overflow after priming", status));
+    if (prime[0])
+        fail($sformatf("PRIME_COUNT %0d is odd", prime));
     reg_write(REG_STATUS, 32'h3);
     map_launch = map_launch_pending;
     map_count  = longint'(prime);
+    map_prime  = longint'(prime);
     map_valid  = 1;
+    fifo_watch = 1;
+    if (!count_check)
+        return;
     earlier = count_now();
     reg_read(REG_SAMPLE_COUNT, sample_count);
     if (longint'(sample_count) > count_now() || longint'(sample_count) < earlier - 24)
         fail($sformatf("SAMPLE_COUNT %0d, expected from %0d to %0d after PRIME_COUNT %0d",
                        sample_count, earlier - 24, count_now(), prime));
+endtask
+
+// Interface specification, section 4.1: once primed on a locked sample
+// clock the crossing neither overflows nor runs empty, so STATUS stays
+// primed with both sticky bits clear and PRIME_COUNT keeps its value
+task automatic fifo_check(string what);
+    bit [31:0] status;
+    bit [31:0] prime;
+    if (!fifo_watch)
+        return;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PRIME_COUNT, prime);
+    if (status[2:0] !== 3'b100)
+        fail($sformatf("%s: STATUS %h, expected primed without underflow or overflow since count %0d", what,
+                       status, map_prime));
+    if (longint'(prime) != map_prime)
+        fail($sformatf("%s: PRIME_COUNT %0d, expected %0d: the crossing primed again", what, prime, map_prime));
+endtask
+
+task automatic fifo_final_check();
+    fifo_check($sformatf("end of run %s", test_name));
 endtask
