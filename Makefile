@@ -314,3 +314,29 @@ ci-flow: early check-floorplan-gp
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every check of the sign-off command in both modes and at all three
+# corners, then the own checks on the final database. Each step runs even
+# when one before it fails, and the target fails if any of them did.
+SIGNOFF_OUT = build/signoff/full
+FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESULTS)/6_final_fast.spef
+
+.PHONY: signoff signoff-checks
+
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
+	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) --no-print-directory check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
+	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

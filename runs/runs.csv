@@ -6,3 +6,4 @@ place-b3,122be74,2026-12-23,global route,3,-13.343,-22904.8,,0,,,,runs/place-b3.
 place-t1,3f4bdcb,2026-12-24,global route,3,-2.736,-1131.8,,0,,,150624,runs/place-t1.rst
 place-i1,991bea2,2026-12-24,global route,3,-0.094,-1.08,,0,,,140145,runs/place-i1.rst
 place-f1,5ae79ef,2026-12-24,global route,3,-0.186,-0.594,,0,,3118176,140412,runs/place-f1.rst
+route-f1,3a4da53,2026-12-24,global route,3,-1.793,-28.98,,0,,3407858,,runs/route-f1.rst

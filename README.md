@@ -9,51 +9,67 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Placed tca_chip, run place-i1](doc/images/tca_chip_placed.png)
+![Placed tca_chip, run place-f1, coloured by unit](doc/images/tca_chip_placed.png)
 
-The picture is the placed design of run place-i1 (commit 991bea2): the three
-lane SRAM pairs stand at the north-west, north-east and south-west corners of
-the core, the record banks against the east edge.
+The picture is the placed design of run place-f1 (commit 5ae79ef), with the
+standard cells coloured by unit. Each lane fills the quadrant of its SRAM
+pair (north-west, north-east and south-west), the loop engine the south-east
+quadrant, and the data enter at the sample crossing in the west and leave
+through the formatter and its record banks in the east.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench, constraints,
-the flow through detailed placement and the project's own check scripts exist.
-Placed timing meets its bound with ideal clocks. The netlist is larger than the
-locked planned size, most bench runs fail, and the clock tree, routing, GDS and
-the full sign-off run have not been done. Figures below name the run and commit
-that produced them; `runs/` holds the records.
+The design is **not signed off**, and the RTL is not frozen. The RTL, the
+reference model, the testbench, the constraints and the flow stages from
+synthesis to GDS exist. The bench passes. The full-size design has been
+taken through the clock tree and global routing (run route-f1), but not
+through detailed routing, so there is no routed database, no GDS, no full
+sign-off run and no IR map. Figures below name the run and commit that
+produced them. `runs/` holds the records, and every `signoff` miss stands in
+`signoff/pending` with its figure.
+
+The chip is one flat level, so flat timing across a hierarchy of hardened
+blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock `clk` after placement | WNS no worse than -0.41 ns before the clock tree | WNS -0.094 ns, TNS -1.08 ns, slow corner, 5% OCV, 250 ps uncertainty, ideal clocks | place-i1, 991bea2 | met |
-| Setup and hold, both modes, all corners | met | not run (no clock tree, no routed database) | none | open |
-| Core utilization at floorplan | 53% | 53% by construction; 63.1% placed with buffers | place-i1, 991bea2 | met |
-| Die | square, 17 pads per side | 2,948.40 um, pads in the plan's order | place-i1, 991bea2 | met |
-| Global route overflow | none | 0 (12.28 m of wire) | place-i1, 991bea2 | met |
-| Planned size | 64,000 cells locked, at most 1.5 times | 119,600 cells without buffers and ties (`signoff` size check) | place-i1, 991bea2 | open |
-| Scan | four balanced chains on the south pads | 5,790 or 5,791 flops each; every chain shifts its traced length bit for bit (`make check-scan`) | 443aa0a database | met at placement |
+| Bench | every run passes | 4 runs, `signoff` bench 9 of 9 items | bench, 3d48989 | met |
+| Bench length | all runs under 40 s | 45 s | bench, 3d48989 | open |
+| Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, 3d48989 | met |
+| Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles; 63 cycles with 8 ahead | bench, 3d48989 | met |
+| Second review cases S1 to S5 | directed checks | all five pass (`frozen_records` 35, `short_data_code_phase` 2, `symbol_cut_integrations` 5, `fifo_clean_phases` 12 of 12, `late_starts_refused` 4 of 4) | bench, 3d48989 | met |
+| Planned size | 240,000 cells locked | 119,605 logic cells without buffers and ties (`signoff` size check) | place-i1 netlist, 960b368 | met |
+| Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
+| Core utilization at floorplan | 53%, at most 55% in the fixed outline | 53.07% | place-f1, 5ae79ef | met |
+| Setup after placement | WNS no worse than -0.41 ns with ideal clocks | WNS -0.186 ns, TNS -0.59 ns, record port outputs only | place-f1, 5ae79ef | met |
+| Core skew | 0.6 ns | 0.534 ns slow, 0.226 ns fast (`make check-skew`, placement wires) | route-f1, 3a4da53 | met at the tree |
+| Setup after the tree | slow corner | +0.048 ns | route-f1, 3a4da53 | met |
+| Hold after the tree | fast corner | -1.115 ns, one endpoint (`scan_in[2]` budget) | route-f1, 3a4da53 | open |
+| Global route | no overflow, setup within 0.3 ns before detailed routing | overflow 0, 13.52 m; setup -1.793 ns | route-f1, 3a4da53 | open |
+| Setup and hold, both modes, all corners, routed | met | not run (no routed database) | none | open |
+| Scan | four balanced chains on the south pads | every chain shifts its traced length bit for bit (`make check-scan`, placed database) | 443aa0a database | met at placement |
 | No unknown control output after reset | four-state simulation | none unknown in 20 us (`make check-xprop`, synthesized netlist) | 443aa0a netlist | met |
-| Core skew | 0.6 ns | not judged (no clock tree; `make check-skew` refuses) | none | open |
-| Port budgets | sample 2 to 10 ns, record port 7 ns, SPI 20/22 ns | constrained; record port -0.063 ns with ideal clocks | place-i1, 991bea2 | open until timed |
+| Port budgets | sample 2 to 10 ns, record port 7 ns, SPI 20/22 ns | constrained (`signoff --early`); record port not timed on a routed database | none | open |
 | Static IR, tracking run | 2% (24 mV) per rail | not run | none | open |
 | Power-virus IR ECO | 2% at 1.25 times virus power | not run | none | open |
-| Lane throughput | at least 995 channel-samples per lane per 1000 cycles | see `signoff/pending` | bench | open |
-| Loop closure | at most 40 cycles without contention | 33 cycles by design; bench figure in `signoff/pending` | bench | open |
-| Seal ring, fill, DRC, LVS | clean | not run | none | open |
+| Seal ring, fill, DRC, LVS, antennas | clean | not run on a routed design | none | open |
+| Gatesim, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | not run on this bench | none | open |
 
 Closed: the pinout, clocks, modes and memories; the specification and its
-review table; the bit-exact reference model, which reproduces all 10,230 chips
-of 18 standard L5/E5 codes through the chip's code generator; the constraints by
-mode (`signoff --early` passes on the placed database: sdc, constrained,
-exceptions); the floorplan check; placed timing within its bound (run
-place-i1), reached by restructuring the lane ring, the loop engine and the
-search engine, registering the buses between the centre units and the lanes,
-timing-driven global placement and setup repair at placement.
+review table; the bit-exact reference model; the constraints by mode
+(`signoff --early` passes sdc, constrained and exceptions); the floorplan
+check; the locked planned size; the fixed outline; placed timing within its
+bound with the registered dump handshake and a reset release stage in every
+unit (run place-f1); the bench on four runs, with directed checks of the
+second review's cases 1 to 5 and assertions for the timing exceptions inside
+one clock family; a clock tree within the skew limit (run route-f1).
 
-Open: the cell count; everything from the clock tree on; the bench runs listed
-in `signoff/pending`; the skew check, which waits for a clock tree. Every miss
-stands in `signoff/pending` with its figure.
+Open: setup at global route (-1.793 ns before a repair after the antenna
+step, which brought a trial to -0.202 ns); hold of `scan_in` against the
+tree's insertion delay; detailed routing, fill, seal ring, GDS and views;
+the full sign-off run in both modes and the IR map; gatesim, mutants and
+coverage; bench length (45 s against 40 s); clock gates placed a median 129
+um from their registers; RTL freeze, which waits for the first full pass.
 
 ## Layout of the repository
 
@@ -64,7 +80,7 @@ stands in `signoff/pending` with its figure.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
 | `flow/` | ORFS settings, constraints by mode (`flow/sdc/`) and the Tcl stages |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | own checks: floorplan, scan shift, four-state simulation, skew, utilization |
 | `signoff/` | sign-off configuration, locked limits, crossings, pending list |
 | `doc/` | specification (reStructuredText) |
 | `runs/` | run table and records |
@@ -86,5 +102,10 @@ It regenerates the cases and compares them with the committed ones, runs
 the flow through global placement and scan stitching, `signoff run --early` on
 that database and the floorplan check on it. `make place` continues to detailed
 placement, and `make place-report` adds the timing report, a global route and
-the picture. The project's own checks are `make check-scan`, `check-xprop`,
-`check-skew` and `check-utilization` (scripts/checks.mk); they run outside CI.
+the picture. `make grt`, `make route` and `make gds` continue through the
+clock tree, global and detailed routing, fill, seal ring and GDS, and
+`make signoff` runs every check of `signoff run signoff/tca_chip.toml` and
+then the project's own checks on the final database: `check-scan`,
+`check-xprop`, `check-skew` and `check-utilization` (scripts/checks.mk).
+`make signoff` has not yet been run to its end, since no routed database
+exists. The own checks run outside CI.
