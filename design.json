@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=search",
-      "+test=handover",
       "+test=epoch"
     ]
   },

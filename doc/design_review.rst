@@ -44,7 +44,7 @@ when performance is reduced. The findings are listed below.
      - high
      - A channel starts at a sample count written by the host, and the engine's
        loop state is loaded from the handed-over words.
-     - bench run ``handover``
+     - bench behaviour handover (workload run)
    * - R3 Secondary chips summed before wipe-off
      - With the wipe-off applied once per dump, an L5 pilot at integration
        length 4 lost 2 to 10 dB, and the search could never match a phase.
@@ -58,7 +58,7 @@ when performance is reduced. The findings are listed below.
      - high
      - Each XA register has a loaded short-cycle count, 8190 for L5 and off for
        E5.
-     - bench behaviour codes (handover run)
+     - bench behaviour codes (workload run)
    * - R5 Epoch strobe latency moves
      - A core reset or a re-prime restarted only part of the epoch count, read
        cadence and divider, and each later strobe moved by one ``clk`` cycle.

@@ -430,7 +430,8 @@ Word   Fields
 4      [31:18] code chip index, [17:0] code phase fraction bits 31:14, after the epoch-ending sample
 5      [31:0] carrier word in use
 6      [30:0] code rate word in use
-7      [31:16] pilot prompt I, [15:0] pilot prompt Q, of the latest dump
+7      [31:16] pilot prompt I, [15:0] pilot prompt Q, of the latest dump since the start, and 0
+       before the channel's first dump
 =====  ===========================================================================================
 
 The search fields of word 0 (valid and frozen flags, best phases) are those

@@ -47,15 +47,20 @@ task automatic register_reset_values();
     reg_expect(16'h0001, CHIP_ID, "ID at a byte address");
     reg_expect(16'h0037, 32'h0, "SCRATCH at a byte address");
 
-    // Every register of the last channel, CONFIG of the others, and the
-    // unmapped rest of a channel block
+    // CONFIG of every channel
     for (int c = 0; c < CHANNELS; c++)
-        for (bit [15:0] offset = 0; offset <= CH_SEARCH_STATUS; offset += 4)
-            if (c == CHANNELS - 1 || offset == CH_CONFIG)
-                reg_expect(channel_address(c, offset), reset_value(channel_address(c, offset)),
-                           $sformatf("reset value of channel %0d", c));
-    reg_expect(channel_address(CHANNELS - 1, CH_SEARCH_STATUS + 4), 32'h0, "unmapped channel address");
-    reg_expect(channel_address(CHANNELS - 1, CHANNEL_STRIDE - 4), 32'h0, "unmapped channel address");
+        reg_expect(channel_address(c, CH_CONFIG), reset_value(channel_address(c, CH_CONFIG)),
+                   $sformatf("reset value of channel %0d", c));
+endtask
+
+// Every register of channel c and the unmapped rest of its block, while
+// nothing has written the channel since the chip reset
+task automatic channel_reset_values(int c);
+    for (bit [15:0] offset = 0; offset <= CH_SEARCH_STATUS; offset += 4)
+        reg_expect(channel_address(c, offset), reset_value(channel_address(c, offset)),
+                   $sformatf("reset value of channel %0d", c));
+    reg_expect(channel_address(c, CH_SEARCH_STATUS + 4), 32'h0, "unmapped channel address");
+    reg_expect(channel_address(c, CHANNEL_STRIDE - 4), 32'h0, "unmapped channel address");
 endtask
 
 // EPOCH_LENGTH values that no epoch may take, written within the first
@@ -360,15 +365,14 @@ task automatic core_and_sample_reset();
     expect_state(0, STATE_RUNNING, "channel started after core and sample resets");
 endtask
 
-// Every reset at once; afterwards every register reads its reset value,
-// and a channel starts and runs
+// Every reset at once; afterwards the global registers and each channel's
+// CONFIG read their reset values, and a channel starts and runs
 task automatic all_resets_together();
     channel_session session;
     reg_write(REG_CONTROL, 32'h3);
     spi_cs_n = 1'b1;
     chip_reset(CHIP_RESET_MINIMUM_NS);
     register_reset_values();
-    epoch_length_register();
     map_samples();
     start_plain(1, session);
     wait_count(session.start_count + 40);

@@ -293,7 +293,9 @@ package tca_tb_check_pkg;
                                      dumps[latest_dump].end_count);
                 prompts_checked++;
                 prompt_seen[latest_dump] = 1;
-            end
+            end else if (latest_dump < 0 && words[7] !== 32'h0)
+                return $sformatf("word 7 (pilot prompt) %h before the first dump since the start at %0d, expected 0",
+                                 words[7], start_count);
 
             // Lock and data bit, taken before the engine handles a dump ending at the snapshot
             if (lock_known) begin
@@ -516,10 +518,13 @@ package tca_tb_check_pkg;
             clear_sessions();
         endfunction
 
+        // The run ends at its first error, so that a failing run costs
+        // little time when many are repeated
         function void report(string message);
             errors++;
-            if (errors <= 100)
-                $display("ERROR: %0.1f ns: %s", $realtime, message);
+            $display("ERROR: %0.1f ns: %s", $realtime, message);
+            $display("BENCH FAIL: %0d errors", errors);
+            $finish;
         endfunction
 
         // A new session from an epoch count on; the previous one may still

@@ -184,13 +184,15 @@ task automatic core_reset_released(int phase, bit with_checks);
              stream_history[stream_history.size() - 1].latency);
 endtask
 
-// Sample reset released in either slot of the cadence, with a channel
-// running that sees the missed slots
-task automatic sample_reset_released(int parity, channel_session running);
+// Sample reset released in either slot of the cadence, with channels
+// running that see the missed slots
+task automatic sample_reset_released(int parity, channel_session running [LANES]);
     channel_session lost;
     channel_session clean;
-    lost = plain_copy(running, count_now() - 200, 2);
-    scoreboard.add(lost);
+    foreach (running[i]) begin
+        lost = plain_copy(running[i], count_now() - 200, 2);
+        scoreboard.add(lost);
+    end
     reg_write(REG_CONTROL, 32'h1 << CONTROL_SAMPLE_RESET);
     map_valid  = 0;
     fifo_watch = 0;
@@ -203,33 +205,38 @@ task automatic sample_reset_released(int parity, channel_session running);
     wait_samples(24);
     reg_expect(REG_STATUS, 32'h1 << STATUS_PRIMED, "STATUS after a sample reset", 32'h1 << STATUS_PRIMED);
     map_samples(10);
-    clean = plain_copy(running, count_now() + scoreboard.epoch_length + 1, 0);
-    scoreboard.add(clean);
+    foreach (running[i]) begin
+        clean = plain_copy(running[i], count_now() + scoreboard.epoch_length + 1, 0);
+        scoreboard.add(clean);
+    end
     wait_streams(1);
     $display("epoch: sample reset released in slot %0d, strobe latency %0d cycles", parity,
              stream_history[stream_history.size() - 1].latency);
 endtask
 
-// A stop of the sample clock with a running channel: underflow, and the
+// A stop of the sample clock with running channels: underflow, and the
 // lost flag in exactly the record of the epoch with the missed slots
-task automatic sample_clock_stop(channel_session running);
-    channel_session lost;
-    channel_session clean;
+task automatic sample_clock_stop(channel_session running [LANES]);
+    channel_session lost [LANES];
+    channel_session clean [LANES];
     longint         earlier;
     earlier = latest_epoch_count();
     while (latest_epoch_count() == earlier)
         wait_streams(1);
     earlier = latest_epoch_count() + scoreboard.epoch_length;
     wait_count(earlier + 60);
-    lost  = plain_copy(running, earlier + 1, 1);
-    clean = plain_copy(running, earlier + scoreboard.epoch_length + 1, 0);
-    scoreboard.add(lost);
-    scoreboard.add(clean);
+    foreach (running[i]) begin
+        lost[i]  = plain_copy(running[i], earlier + 1, 1);
+        clean[i] = plain_copy(running[i], earlier + scoreboard.epoch_length + 1, 0);
+        scoreboard.add(lost[i]);
+        scoreboard.add(clean[i]);
+    end
     map_samples(10);
     wait_streams(3);
-    if (lost.records_checked != 1 || clean.records_checked < 2)
-        fail($sformatf("%0d records with lost set and %0d clean ones checked after the sample clock stopped, expected 1 and 2",
-                       lost.records_checked, clean.records_checked));
+    foreach (running[i])
+        if (lost[i].records_checked != 1 || clean[i].records_checked < 2)
+            fail($sformatf("channel %0d: %0d records with lost set and %0d clean ones checked after the sample clock stopped, expected 1 and 2",
+                           running[i].channel, lost[i].records_checked, clean[i].records_checked));
     $display("epoch: sample clock stopped, strobe latency %0d cycles", stream_history[stream_history.size() - 1].latency);
 endtask
 
@@ -389,6 +396,7 @@ endtask
 // the epoch, reset and BIST checks on the record stream follow.
 task automatic test_epoch();
     channel_session running;
+    channel_session lane_running [LANES];
     watchdog_ns = 3_200_000;
     chip_reset_tests();
     stage("chip resets done");
@@ -422,20 +430,25 @@ task automatic test_epoch();
         core_reset_released(phase, 0);
 
     // Sample resets in both cadence slots and a stopped sample clock, with
-    // a channel running
-    start_plain(0, running);
+    // a channel running in every lane, since each lane keeps its own lost flag
+    for (int lane = 0; lane < LANES; lane++) begin
+        start_plain(3 * lane, running);
+        lane_running[lane] = running;
+    end
     wait_streams(1);
     for (int parity = 0; parity < 2; parity++)
-        sample_reset_released(parity, running);
-    sample_clock_stop(running);
-    stop_channels(0, 0);
+        sample_reset_released(parity, lane_running);
+    sample_clock_stop(lane_running);
+    for (int lane = 0; lane < LANES; lane++)
+        stop_channels(3 * lane, 3 * lane);
 
     stage("resets on the record stream done");
 
     bist_checks();
 
-    // A hand-over after BIST searches from cleared words
-    restart_run(0, 4, 700);
+    // A hand-over after BIST searches from cleared words, on a channel that
+    // still holds its contention case registers
+    restart_run(CHANNELS - 1, 4, 700);
     case_summary(0);
 
     // Chip reset in the middle of a record stream

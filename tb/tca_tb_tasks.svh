@@ -152,8 +152,9 @@ task automatic reset_port_checks();
 endtask
 
 task automatic chip_reset_assert();
-    rst_n      = 1'b0;
-    port_armed = 1'b0;
+    rst_n         = 1'b0;
+    port_armed    = 1'b0;
+    reset_applied = 1'b1;
     fork
         reset_port_checks();
     join_none

@@ -2,12 +2,13 @@
 // tca_tb_tracking.svh: tracking runs against the model's cases
 // ============================================================================
 
-// Counts at which the tracking runs end. The first epoch after a chip reset
-// is 40,920 samples whatever EPOCH_LENGTH holds, so each case runs through
-// it and a few thousand samples of short epochs follow.
-localparam longint WORKLOAD_END = 44_200;
-localparam int     VIRUS_LENGTH = 6_400;
-localparam longint HANDOVER_END = 41_300;
+// Case lengths. The first epoch after a chip reset is 40,920 samples
+// whatever EPOCH_LENGTH holds, so the hand-over case fills it and the
+// workload and virus cases follow on short epochs. The workload length
+// leaves every channel at least 12 checked prompts after its start.
+localparam int     WORKLOAD_LENGTH = 7_300;
+localparam int     VIRUS_LENGTH    = 6_400;
+localparam longint HANDOVER_END    = 41_300;
 
 // ============================================================================
 // Figures from the records
@@ -58,13 +59,23 @@ task automatic report_throughput();
         fail($sformatf("throughput %0d channel-samples per lane per 1000 cycles, expected 1000", figure));
 endtask
 
-// Longest contention-free closure that the records gave, in clk cycles
-task automatic report_closure(bit required);
+// Longest contention-free closure of the running case, in samples
+function automatic int closure_most();
     int most;
     most = 0;
     foreach (case_sessions[i])
         if (case_sessions[i].closure_free_most > most)
             most = case_sessions[i].closure_free_most;
+    return most;
+endfunction
+
+// Longest contention-free closure that the records gave, in clk cycles,
+// counting an earlier case's longest in samples
+task automatic report_closure(bit required, int earlier = 0);
+    int most;
+    most = closure_most();
+    if (earlier > most)
+        most = earlier;
     if (most == 0) begin
         if (required)
             fail("no record gave the closure of a contention-free loop update");
@@ -79,18 +90,30 @@ endtask
 // workload: every channel tracking and searching
 // ============================================================================
 
-// The SPI shift resets touch only SCRATCH and ID, so they run beside the case
+// The hand-over case fills the first epoch, and the workload case follows
+// on short epochs. The SPI shift resets touch only SCRATCH and ID, so they
+// run beside the workload case.
 task automatic test_workload();
-    watchdog_ns = 1_300_000;
+    int handover_most;
+    watchdog_ns = 2_200_000;
     chip_reset();
     case_traffic = 1;
-    run_case("workload", 0, -1, WORKLOAD_END, 0, 0);
+    run_case("handover_codes", 0, -1, HANDOVER_END, 1);
+    case_summary(1);
+    codes_checked();
+    handovers_checked();
+    handover_most = closure_most();
+    if (handover_most == 0)
+        fail("handover: no record gave the closure of a contention-free loop update");
+    stop_channels(0, CHANNELS - 1);
+    stage("hand-over case done");
+    run_case("workload", WORKLOAD_LENGTH, -1, -1, 0, 0);
     spi_shift_resets();
     stage("SPI shift resets done");
     finish_case();
     case_summary(10);
     report_throughput();
-    report_closure(1);
+    report_closure(1, handover_most);
 endtask
 
 // ============================================================================
@@ -303,17 +326,22 @@ task automatic search_aligned_integrations(int channel, int int_length);
                        channel, short_seen, full_seen));
 endtask
 
-// The register classes, back-to-back writes and late starts use channel 5,
-// which the search case leaves free, and the epoch length checks change
-// only the record timing, so they all run alongside the case: the register
-// tests in the first epoch, the others once it has ended
+// The reset values, register classes, back-to-back writes and late starts
+// use channel 5, which the search case leaves free, and the epoch length
+// checks change only the record timing, so they all run alongside the case:
+// the register tests in the first epoch, the others once it has ended. The
+// EPOCH_LENGTH values written in the first epoch cannot change its length,
+// and the case's own length is written back before it ends.
 task automatic test_search();
     watchdog_ns = 1_700_000;
     chip_reset();
     case_traffic = 1;
     run_case("search", 0, -1, -1, 1, 0);
+    channel_reset_values(5);
     register_classes(5, 0, 1);
     back_to_back_writes(5);
+    epoch_length_register();
+    reg_write(REG_EPOCH_LENGTH, 32'(meta["epoch_length"]));
     stage("register tests done");
     case_traffic_until(launch_of_count(first_epoch_end() + 300));
     stage("search case past its first epoch");
@@ -499,15 +527,4 @@ task automatic handovers_checked();
         if (case_sessions[i].channel == 7 && case_sessions[i].lives_after_dump == 0)
             fail($sformatf("handover: no words in use after the first dump of the hand-over at count %0d",
                            case_sessions[i].start_count));
-endtask
-
-task automatic test_handover();
-    watchdog_ns = 1_500_000;
-    chip_reset();
-    case_traffic = 1;
-    run_case("handover_codes", 0, -1, HANDOVER_END, 1);
-    case_summary(1);
-    report_closure(1);
-    codes_checked();
-    handovers_checked();
 endtask
