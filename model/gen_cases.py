@@ -655,6 +655,24 @@ def restart_start(dump_end, previous_start, group):
     return 4 * -(-start // 4)
 
 
+def smallest_wiped(runs):
+    """Smallest larger wiped component of an odd sample pair over the runs.
+
+    A wrong chip flips the sign of two equal wiped samples, so it moves PI or
+    PQ by four times this value, which must survive the accumulator shift.
+    """
+    odd = range(-7, 8, 2)
+    smallest = None
+    for channel, _, writes, _ in runs:
+        p = dict(writes)[model.CHANNEL_BASE + model.CHANNEL_STRIDE * channel
+                         + model.CARRIER_PHASE] >> 27
+        cos_p, sin_p = int(model.COS_T[p]), int(model.SIN_T[p])
+        least = min(max(abs(si * cos_p + sq * sin_p), abs(sq * cos_p - si * sin_p))
+                    for si in odd for sq in odd)
+        smallest = least if smallest is None else min(smallest, least)
+    return smallest
+
+
 def case_codes():
     rng = np.random.default_rng(707)
     first = lead(model.CHANNELS)
@@ -729,19 +747,7 @@ def case_codes():
     widest = max(abs(v) for d in build(0).dumps for v in d.raw.values())
     shift = max(0, widest.bit_length() - 15)
 
-    # A wrong chip flips the sign of two equal wiped samples, so it moves PI
-    # or PQ by four times the larger wiped component, which must survive the
-    # shift.
-    odd = range(-7, 8, 2)
-    smallest = None
-    for channel, _, writes, _ in runs[:model.CHANNELS]:
-        p = dict(writes)[model.CHANNEL_BASE + model.CHANNEL_STRIDE * channel
-                         + model.CARRIER_PHASE] >> 27
-        cos_p, sin_p = int(model.COS_T[p]), int(model.SIN_T[p])
-        least = min(max(abs(si * cos_p + sq * sin_p), abs(sq * cos_p - si * sin_p))
-                    for si in odd for sq in odd)
-        smallest = least if smallest is None else min(smallest, least)
-    if (1 << shift) > 4 * smallest:
+    if (1 << shift) > 4 * smallest_wiped(runs[:model.CHANNELS]):
         raise RuntimeError("codes: a single wrong chip would vanish in the shift")
     case = build(shift)
     if not all(d.exact for d in case.dumps) or len(case.dumps) != len(runs):
@@ -847,18 +853,7 @@ def _handover_codes_case(code_channels, pairs, code_run, signals, shift, rng):
     samples = _handover_samples(runs, count, rng, seed)
     case = simulate(acc_shift, runs, count, samples)
 
-    # A wrong chip flips two equal wiped samples and moves PI or PQ by four
-    # times the larger wiped component, which must survive the shift
-    odd = range(-7, 8, 2)
-    smallest = None
-    for channel, sat, writes, _ in runs[:len(code_channels)]:
-        p = dict(writes)[model.CHANNEL_BASE + model.CHANNEL_STRIDE * channel
-                         + model.CARRIER_PHASE] >> 27
-        cos_p, sin_p = int(model.COS_T[p]), int(model.SIN_T[p])
-        least = min(max(abs(si * cos_p + sq * sin_p), abs(sq * cos_p - si * sin_p))
-                    for si in odd for sq in odd)
-        smallest = least if smallest is None else min(smallest, least)
-    if (1 << case.model_settings.acc_shift) > 4 * smallest:
+    if (1 << case.model_settings.acc_shift) > 4 * smallest_wiped(runs[:len(code_channels)]):
         raise RuntimeError("handover_codes: a single wrong chip would vanish in the shift")
     band_a = (samples >> 6)[runs[0][1].start:]
     pairs_a = band_a[:2 * (len(band_a) // 2)].reshape(-1, 2)

@@ -177,9 +177,13 @@ package tca_tb_check_pkg;
             return "";
         endfunction
 
-        // Search state that the lane used for the code period holding the
-        // count: the results of the pass of the period before it
-        function period_t search_in_use(longint count);
+        // Search state before the channel's first pass
+        function period_t no_search();
+            return '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0};
+        endfunction
+
+        // Index of the latest code period that ended by the count, -1 if none
+        function int latest_period(longint count);
             int latest;
             latest = -1;
             foreach (periods[i]) begin
@@ -187,8 +191,16 @@ package tca_tb_check_pkg;
                     break;
                 latest = i;
             end
+            return latest;
+        endfunction
+
+        // Search state that the lane used for the code period holding the
+        // count: the results of the pass of the period before it
+        function period_t search_in_use(longint count);
+            int latest;
+            latest = latest_period(count);
             if (latest <= 0)
-                return '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0};
+                return no_search();
             return periods[latest - 1];
         endfunction
 
@@ -196,17 +208,11 @@ package tca_tb_check_pkg;
         // that may still run gives the state before it as well
         function void search_after(longint count, output period_t state, output period_t earlier);
             int latest;
-            latest = -1;
-            foreach (periods[i]) begin
-                if (periods[i].end_count > count)
-                    break;
-                latest = i;
-            end
-            state  = (latest < 0) ? '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0} : periods[latest];
+            latest = latest_period(count);
+            state  = (latest < 0) ? no_search() : periods[latest];
             earlier = state;
             if (latest >= 0 && count - periods[latest].end_count < SEARCH_SETTLE)
-                earlier = (latest == 0) ? '{end_count: start_count, best_pilot: 0, best_data: 0, flags: 0}
-                                       : periods[latest - 1];
+                earlier = (latest == 0) ? no_search() : periods[latest - 1];
         endfunction
 
         // Phases are compared only where the model's search inputs are exact
