@@ -25,7 +25,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 SCRIPTS = flow/scripts
-COMMON  = flow/config.mk $(SCRIPTS)/open.tcl $(SDC_FILE)
+COMMON  = $(SCRIPTS)/open.tcl $(SDC_FILE)
 
 # Timing models are written one corner to a session, because a session with
 # several corners gives the fast model the slow clock-to-output delays
@@ -49,13 +49,20 @@ abstract:  $(foreach corner,$(ABSTRACT_CORNERS),$(RESULTS)/tca_chip_$(corner).li
 # ----------------------------------------------------------------------------
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on new content, never on a new date. Each
-# stamp lists the one before it, so a change runs every later stage too.
+# they change, so a stage reruns on new content, never on a new date or a new
+# checkout folder. Each stamp lists the one before it, so a change runs every
+# later stage too. A stage hashes only the sections of flow/config.mk that it
+# reads, named by their titles in $(1).
 define update_stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); \
+	   $(foreach title,$(1),$(call config_section,$(title)) | sha256sum;) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Lines of the section of the flow settings whose title starts with $(1),
+# with _ for a space, up to the next title
+config_section = awk -v title='\# $(subst _, ,$(1))' 'previous ~ /^\# -+$$/ && /^\# / {inside = (index($$0, title) == 1)} inside; {previous = $$0}' flow/config.mk
 
 # A stage script in OpenROAD with the flow's variables, logged and timed
 define run_stage
@@ -70,9 +77,11 @@ endef
 # Flow variables
 # ----------------------------------------------------------------------------
 
+# The variable file holds absolute paths, so a new checkout folder rewrites it
 $(STAMPS)/vars: flow/config.mk FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum flow/config.mk; echo "SDC_FILE $(SDC_FILE)"; echo "VERILOG_FILES $(VERILOG_FILES)"; } > $@.new
+	@{ echo "CHECKOUT $(CURDIR)"; sha256sum flow/config.mk; echo "SDC_FILE $(patsubst $(CURDIR)/%,%,$(SDC_FILE))"; \
+	   echo "VERILOG_FILES $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VARS): $(STAMPS)/vars
@@ -86,7 +95,8 @@ $(VARS): $(STAMPS)/vars
 # Synthesis reads only the design, library and synthesis settings
 $(STAMPS)/1_synth: $(VERILOG_FILES) flow/config.mk FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(VERILOG_FILES); sed -n '/^# Design/,/^# Floorplan/p' flow/config.mk | sha256sum; } > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)); \
+	   $(foreach title,Design Libraries Synthesis,$(call config_section,$(title)) | sha256sum;) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/1_synth | $(VARS)
@@ -101,27 +111,27 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/1_synth | $(VARS)
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/2_1_floorplan: $(STAMPS)/1_synth $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/tracks.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Floorplan)
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan | $(RESULTS)/1_2_yosys.v $(VARS)
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(STAMPS)/2_2_pads: $(STAMPS)/2_1_floorplan $(SCRIPTS)/pads.tcl flow/pinout.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Floorplan)
 $(RESULTS)/2_2_pads.odb: $(STAMPS)/2_2_pads | $(RESULTS)/2_1_floorplan.odb
 	$(call run_stage,2_2_pads,pads)
 
 $(STAMPS)/2_3_macros: $(STAMPS)/2_2_pads $(SCRIPTS)/macros.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Floorplan)
 $(RESULTS)/2_3_macros.odb: $(STAMPS)/2_3_macros | $(RESULTS)/2_2_pads.odb
 	$(call run_stage,2_3_macros,macros)
 
 $(STAMPS)/2_4_scan: $(STAMPS)/2_3_macros $(SCRIPTS)/scan_replace.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Floorplan)
 $(RESULTS)/2_4_scan.odb: $(STAMPS)/2_4_scan | $(RESULTS)/2_3_macros.odb
 	$(call run_stage,2_4_scan,scan_replace)
 
 $(STAMPS)/2_5_pdn: $(STAMPS)/2_4_scan $(SCRIPTS)/pdn.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Floorplan)
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/2_5_pdn | $(RESULTS)/2_4_scan.odb
 	$(call run_stage,2_5_pdn,pdn)
 
@@ -130,22 +140,22 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/2_5_pdn | $(RESULTS)/2_4_scan.odb
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/3_1_place_gp: $(STAMPS)/2_5_pdn $(SCRIPTS)/global_place.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Placement)
 $(RESULTS)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp | $(RESULTS)/2_floorplan.odb
 	$(call run_stage,3_1_place_gp,global_place)
 
 $(STAMPS)/3_2_scan_stitch: $(STAMPS)/3_1_place_gp $(SCRIPTS)/scan_stitch.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Placement)
 $(RESULTS)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch | $(RESULTS)/3_1_place_gp.odb
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 
 $(STAMPS)/3_3_resize: $(STAMPS)/3_2_scan_stitch $(SCRIPTS)/resize.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Placement)
 $(RESULTS)/3_3_resize.odb: $(STAMPS)/3_3_resize | $(RESULTS)/3_2_scan_stitch.odb
 	$(call run_stage,3_3_resize,resize)
 
 $(STAMPS)/3_4_detail_place: $(STAMPS)/3_3_resize $(SCRIPTS)/detail_place.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Placement)
 $(RESULTS)/3_place.odb: $(STAMPS)/3_4_detail_place | $(RESULTS)/3_3_resize.odb
 	$(call run_stage,3_4_detail_place,detail_place)
 
@@ -154,12 +164,12 @@ $(RESULTS)/3_place.odb: $(STAMPS)/3_4_detail_place | $(RESULTS)/3_3_resize.odb
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/4_1_cts: $(STAMPS)/3_4_detail_place $(SCRIPTS)/clock_tree.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Clock_tree)
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts | $(RESULTS)/3_place.odb
 	$(call run_stage,4_1_cts,clock_tree)
 
 $(STAMPS)/4_2_repair: $(STAMPS)/4_1_cts $(SCRIPTS)/cts_repair.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Timing_repair)
 $(RESULTS)/4_cts.odb: $(STAMPS)/4_2_repair | $(RESULTS)/4_1_cts.odb
 	$(call run_stage,4_2_repair,cts_repair)
 
@@ -168,12 +178,12 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/4_2_repair | $(RESULTS)/4_1_cts.odb
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/5_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Routing)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(RESULTS)/4_cts.odb
 	$(call run_stage,5_1_grt,global_route)
 
 $(STAMPS)/5_2_drt: $(STAMPS)/5_1_grt $(SCRIPTS)/detail_route.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Routing)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)
 
@@ -183,7 +193,7 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
 $(STAMPS)/6_1_final: $(STAMPS)/5_2_drt $(SCRIPTS)/final.tcl $(COMMON) FORCE
-	$(update_stamp)
+	$(call update_stamp,Finishing)
 $(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
 	$(call run_stage,6_1_final,final)
 
@@ -193,7 +203,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 $(STAMPS)/6_2_gds: $(STAMPS)/6_1_final $(SCRIPTS)/fill.py FORCE
-	$(update_stamp)
+	$(call update_stamp,Finishing)
 $(RESULTS)/6_final.gds: $(STAMPS)/6_2_gds | $(RESULTS)/6_final.def
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
@@ -210,7 +220,7 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/tc
 
 # Liberty timing models, one corner to a session
 $(STAMPS)/6_3_abstract: $(STAMPS)/6_1_final $(SCRIPTS)/abstract.tcl FORCE
-	$(update_stamp)
+	$(call update_stamp,Finishing)
 $(RESULTS)/tca_chip_%.lib: export ABSTRACT_CORNER = $*
 $(RESULTS)/tca_chip_%.lib: $(STAMPS)/6_3_abstract | $(RESULTS)/6_final.odb
 	$(call run_stage,6_3_abstract_$*,abstract)
@@ -323,6 +333,10 @@ include scripts/checks.mk
 # corners, then the own checks on the final database. Each step runs even
 # when one before it fails, and the target fails if any of them did.
 SIGNOFF_OUT = build/signoff/full
+
+# Through a variable of its own, so that make -n lists these steps instead of
+# running them as it would a recipe line that names $(MAKE)
+SUBMAKE = make --no-print-directory
 FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESULTS)/6_final_fast.spef
 
 .PHONY: signoff signoff-checks
@@ -330,13 +344,13 @@ FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESUL
 signoff: gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	$(SUBMAKE) signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-checks:
 	@failed=""; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
-	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
-	$(MAKE) --no-print-directory check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
-	$(MAKE) --no-print-directory check-utilization || failed="$$failed check-utilization"; \
+	$(SUBMAKE) check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
+	$(SUBMAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
+	$(SUBMAKE) check-utilization || failed="$$failed check-utilization"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

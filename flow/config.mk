@@ -84,6 +84,11 @@ export GPL_ROUTABILITY_DRIVEN             = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PLACE_REPAIR_TIMING                = 1
+
+# At the slow corner a minimum-size gate takes over a nanosecond on 400 um of
+# Metal2 or Metal3 while its slew is still within Liberty's limit, so design
+# repair buffers every longer wire
+export MAX_WIRE_LENGTH                    = 400
 export SETUP_SLACK_MARGIN                 = 0.1
 export TNS_END_PERCENT                    = 100
 export SCAN_CHAINS                        = 4

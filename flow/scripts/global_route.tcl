@@ -82,11 +82,10 @@ report_worst_paths "Worst paths at global route"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 if {$::env(GRT_REPAIR_MINUTES) > 0} {
     exclude_record_port
-    repair_design -slew_margin 20 -cap_margin 20
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
     repair_hold_with_scan
-
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
@@ -100,10 +99,30 @@ if {$::env(GRT_REPAIR_MINUTES) > 0} {
 
 repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.log
 
 # New diodes and buffers join the supply nets
 global_connect
+
+# ----------------------------------------------------------------------------
+# Setup after the antenna step
+# ----------------------------------------------------------------------------
+
+# The hold buffers, the incremental route and the diodes come after the
+# first setup repair and load its paths again, so a last round repairs setup
+# on the final routes. Hold is not repaired again, and the antennas are
+# checked once more on the nets that this round rerouted.
+estimate_parasitics -global_routing
+report_corners "Timing after the antenna step"
+if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
+    global_route -start_incremental
+    repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    check_placement -verbose
+    global_connect
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.log
 
 estimate_parasitics -global_routing
 report_clock_trees

@@ -15,7 +15,7 @@ report_tns
 # resizer leaves constant nets alone. Both switch in test, and scan_en
 # reaches every register, so they are released for the repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if {$::env(PLACE_REPAIR_TIMING)} {

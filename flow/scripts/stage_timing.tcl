@@ -14,14 +14,15 @@ set ::env(CORNERS) $corner
 
 open_tree_stage $::env(TIMING_ODB)
 
-# Wires as the stage left them: placed, globally routed or extracted
+# Wires as the stage left them: placed, its own global routes, or extracted
 switch $::env(TIMING_PARASITICS) {
     placement {
         estimate_parasitics -placement
     }
     global_route {
-        source $::env(FASTROUTE_TCL)
-        global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+        if {![grt::have_routes]} {
+            utl::error FLW 611 "$::env(TIMING_ODB) holds no global routes."
+        }
         estimate_parasitics -global_routing
     }
     spef {

@@ -92,8 +92,9 @@ set_false_path -from [get_clocks clk] -to [get_ports spi_miso]
 # Scan port
 # ----------------------------------------------------------------------------
 
-# scan_en low makes every register ignore its scan input, so scan_in is timed
-# here only to keep its paths constrained
+# scan_en low makes every register ignore its scan input. scan_in keeps the
+# tester's shift timing, which changes it at the clock edge, so that the flow's
+# hold repair with scan_en released mends the first register of each chain
 set_input_delay -clock clk 0.0 [get_ports scan_in*]
 
 set_output_delay -clock clk 0.0 [get_ports scan_out*]
