@@ -341,16 +341,24 @@ FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESUL
 
 .PHONY: signoff signoff-checks
 
+SIGNOFF_CORES ?= 14
+
 signoff: gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
+	start=$$(date +%s); \
 	$(SUBMAKE) signoff-checks || failed="$$failed own-checks"; \
+	echo "7_own_checks $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-checks:
 	@failed=""; \
 	$(SUBMAKE) check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
 	$(SUBMAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(SUBMAKE) check-xprop XPROP_NETLIST=$(RESULTS)/6_final.v XPROP_WORK=build/checks/xprop_final \
+	    || failed="$$failed check-xprop-final"; \
 	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
 	$(SUBMAKE) check-utilization || failed="$$failed check-utilization"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -5,7 +5,7 @@
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization
+.PHONY: check-scan check-xprop check-skew check-utilization check-antenna
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -28,9 +28,10 @@ XPROP_NETLIST ?= $(RESULTS)/1_2_yosys.v
 XPROP_RUN_US  ?= 20
 XPROP_STREAMS ?= 0
 XPROP_SECONDS ?= $(if $(filter 0,$(XPROP_STREAMS)),600,7200)
+XPROP_WORK    ?= $(CHECK_DIR)/xprop
 
 check-xprop:
-	$(RUN_CHECK) check-xprop $(XPROP_SECONDS) scripts/check_xprop.sh $(XPROP_NETLIST) $(CHECK_DIR)/xprop \
+	$(RUN_CHECK) check-xprop $(XPROP_SECONDS) scripts/check_xprop.sh $(XPROP_NETLIST) $(XPROP_WORK) \
 	    $(XPROP_RUN_US) $(XPROP_STREAMS)
 
 # ----------------------------------------------------------------------------
@@ -60,3 +61,13 @@ UTIL_LIMIT ?= 55
 check-utilization:
 	UTIL_DB=$(UTIL_DB) UTIL_LIMIT=$(UTIL_LIMIT) \
 	    $(RUN_CHECK) check-utilization 300 openroad -no_init -threads 1 -exit scripts/check_utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Antennas on the GDS
+# ----------------------------------------------------------------------------
+
+ANTENNA_GDS     ?= $(RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 8
+
+check-antenna:
+	$(RUN_CHECK) check-antenna 5400 scripts/check_antenna.sh $(ANTENNA_GDS) $(CHECK_DIR)/antenna $(ANTENNA_THREADS)

@@ -40,3 +40,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Output pads at the board's load. Their Liberty caps the pad pin at about
+# 2 pF, below the specification's 10 pF, while their delay tables reach
+# 15 pF, so the pins are held to the tables' range instead.
+[[timing.macro_pin]]
+name   = ["u_pad_mp_clk/pad", "u_pad_mp_data*/pad", "u_pad_mp_valid/pad", "u_pad_mp_epoch/pad",
+          "u_pad_scan_out*/pad", "u_pad_spi_miso/pad"]
+reason = "board load of 10 pF on an output pad whose Liberty limit is about 2 pF and whose tables reach 15 pF"
