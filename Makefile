@@ -314,6 +314,8 @@ ci-flow: early check-floorplan-gp
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+include eco/eco.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,118 @@
+# ============================================================================
+# check_reserved.tcl: no signal shape inside a reserved strap position
+# ============================================================================
+
+set database $::env(RESERVED_DB)
+
+if {![file exists $database]} {
+    puts "FAIL  check-reserved  $database does not exist"
+    exit 1
+}
+if {[catch {read_db $database} message]} {
+    puts "FAIL  check-reserved  $database cannot be read: $message"
+    exit 1
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL  check-reserved  $database holds no block"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Reserved positions
+# ----------------------------------------------------------------------------
+
+# Every routing obstruction of the block is a reserved strap position or a
+# keep-out of its via stack. They are binned by layer and height.
+set bin_height [ord::microns_to_dbu 20]
+set reserved [dict create]
+set positions 0
+foreach obstruction [$block getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bin [expr {[$box yMin] / $bin_height}]} {$bin <= [$box yMax] / $bin_height} {incr bin} {
+        dict lappend reserved $layer,$bin $rect
+    }
+    incr positions
+}
+if {$positions == 0} {
+    puts "FAIL  check-reserved  $database has no reserved positions"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Signal shapes
+# ----------------------------------------------------------------------------
+
+# Wires and the metal of vias on signal and clock nets. A shape that only
+# touches a reserved edge is allowed, since the router keeps its spacing.
+proc overlaps {reserved bin_height layer x1 y1 x2 y2} {
+    for {set bin [expr {$y1 / $bin_height}]} {$bin <= $y2 / $bin_height} {incr bin} {
+        if {![dict exists $reserved $layer,$bin]} {
+            continue
+        }
+        foreach rect [dict get $reserved $layer,$bin] {
+            lassign $rect rx1 ry1 rx2 ry2
+            if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} {
+                return $rect
+            }
+        }
+    }
+    return ""
+}
+
+set shape   [odb::dbShape]
+set shapes  0
+set nets    0
+set inside  0
+set printed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr nets
+    set boxes {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        $wire getShape $index $shape
+        if {[$shape isVia]} {
+            foreach box [$shape getViaBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        } else {
+            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    foreach box $boxes {
+        incr shapes
+        set rect [overlaps $reserved $bin_height {*}$box]
+        if {$rect eq ""} {
+            continue
+        }
+        incr inside
+        if {[incr printed] <= 20} {
+            lassign $box layer x1 y1 x2 y2
+            puts [format "  %-40s %-9s %.3f %.3f %.3f %.3f in %s" [$net getName] $layer \
+                {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}] \
+                [lmap value $rect {ord::dbu_to_microns $value}]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$shapes == 0} {
+    puts "FAIL  check-reserved  $database has no signal wiring, so it is not a routed database"
+    exit 1
+}
+if {$inside > 0} {
+    puts "FAIL  check-reserved  $inside signal shapes inside $positions reserved positions ($nets nets, $shapes shapes)"
+    exit 1
+}
+puts "PASS  check-reserved  no signal shape inside $positions reserved positions ($nets nets, $shapes shapes)"
