@@ -8,56 +8,237 @@ TUMUT-TCA integration notes
 
 TUMUT-TCA connects to the receiver front end through its sample port, to the
 host through the SPI port, and to the measurement sink through the record
-port. The pins are listed in the interface specification, section 1.1, and
-the pad order of each side in the floorplan document, section 2. ``scan_en``
-and ``test_mode`` are tied low in the mission.
+port. It is delivered as one flat chip with its pad ring, seal ring and fill.
+The function of each pin is given in the interface specification, section
+1.1. ``scan_en`` and ``test_mode`` are tied low in the mission.
 
-1 Supplies
+1 Pinout
+========
+
+The die is square, with 17 pad cells on each side and a corner cell at each
+corner. The pads are listed below in order, from west to east on the north
+and south sides and from south to north on the west and east sides. The bits
+of a bus are placed most significant first in that direction.
+
+========  ============  ============  ============  ============
+Position  North         West          East          South
+========  ============  ============  ============  ============
+1         IOVDD         IOVSS         IOVSS         IOVSS
+2         IOVSS         smp_b_q[2]    mp_data[0]    scan_in[3]
+3         IOVDD         smp_b_q[1]    mp_data[1]    scan_in[2]
+4         IOVSS         smp_b_q[0]    IOVDD         scan_in[1]
+5         VDD           smp_b_i[2]    mp_data[2]    scan_in[0]
+6         VSS           smp_b_i[1]    mp_data[3]    VDD
+7         spi_cs_n      smp_b_i[0]    VSS           VSS
+8         spi_sclk      VSS           mp_valid      scan_en
+9         clk           smp_clk       mp_clk        IOVDD
+10        spi_mosi      VDD           mp_epoch      test_mode
+11        spi_miso      smp_a_i[2]    VDD           VDD
+12        rst_n         smp_a_i[1]    mp_data[4]    VSS
+13        VDD           smp_a_i[0]    mp_data[5]    scan_out[3]
+14        VSS           smp_a_q[2]    IOVSS         scan_out[2]
+15        IOVDD         smp_a_q[1]    mp_data[6]    scan_out[1]
+16        IOVSS         smp_a_q[0]    mp_data[7]    scan_out[0]
+17        IOVDD         IOVDD         IOVDD         IOVSS
+========  ============  ============  ============  ============
+
+Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` and ``spi_miso``
+uses the tri-state ``sg13g2_IOPadTriOut16mA``. The die is 2,948.40 um on a
+side. The hand-off views are the GDS with seal ring and fill, an abstract LEF,
+Liberty models at the slow, typical and fast corners, the final netlist, SPEF
+at each corner and the SDC of the ``func`` and ``shift`` modes.
+
+2 Supplies
 ==========
 
 The core supply of 1.2 V enters on six VDD and six VSS pads, with at least one
-of each per side. The pad ring is supplied on eight IOVDD and eight IOVSS
-pads. The static IR budget of 24 mV on each core rail (floorplan document,
-section 6.1) is used up on the die, from the supply pads to the cells. Timing
-is signed off at 1.08 V at the cells. The package and the board must therefore
-keep the core supply between the VDD and VSS pads at 1.128 V or more under
-load, which is 1.08 V plus 24 mV on each rail.
+of each per side, into a core ring on TopMetal1 and TopMetal2. The pad ring is
+supplied on eight IOVDD and eight IOVSS pads. The supply pads and their
+currents are listed below. Currents come from the sign-off power analysis of
+the two power runs of the specification, section 11.4, which has not been run
+yet.
 
-2 Power-up and reset
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 31 31
+
+   * - Net
+     - Pads
+     - Voltage
+     - Current, tracking run
+     - Current, virus run
+   * - VDD
+     - 6
+     - 1.2 V
+     - not yet measured
+     - not yet measured
+   * - VSS
+     - 6
+     - 0 V
+     - not yet measured
+     - not yet measured
+   * - IOVDD
+     - 8
+     - 3.3 V
+     - not yet measured
+     - not yet measured
+   * - IOVSS
+     - 8
+     - 0 V
+     - not yet measured
+     - not yet measured
+
+The static IR budget of 24 mV on each core rail (floorplan document, section
+6.1) is used up on the die, from the supply pads to the cells. Timing is signed
+off at 1.08 V at the cells. The package and the board must therefore keep the
+core supply between the VDD and VSS pads at 1.128 V or more under load, which
+is 1.08 V plus 24 mV on each rail.
+
+3 Clocks
+========
+
+The clocks and their sources are listed below. The uncertainty, the
+variation and the relation between the clocks are given in the clocking and
+timing document, section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 38
+
+   * - Clock
+     - Source
+     - Frequency
+     - Note
+   * - ``clk``
+     - board oscillator, pad ``clk``
+     - 122.76 MHz
+     - core clock, runs whenever the chip is out of reset
+   * - ``smp_clk``
+     - front end, pad ``smp_clk``
+     - 40.92 MHz
+     - locked in frequency to ``clk``, any phase
+   * - ``spi_sclk``
+     - host, pad ``spi_sclk``
+     - 20 MHz at most
+     - mode 0, runs only while ``spi_cs_n`` is low
+   * - ``mp_clk``
+     - chip, pad ``mp_clk``
+     - 61.38 MHz
+     - ``clk`` divided by 2, sent with the record data
+
+In the ``shift`` mode the tester drives ``clk``, ``smp_clk`` and ``spi_sclk``
+from one 20 MHz clock (section 9).
+
+4 Power-up and reset
 ====================
 
-The chip is brought up in the steps below. The minimum lengths and the first
-legal SPI access are given in the interface specification, sections 1.4, 2.1
-and 2.2.
+The chip is brought up in the steps below.
 
 1. The supplies are applied with ``rst_n`` low and ``spi_cs_n`` high.
-2. ``clk`` and ``smp_clk`` run while ``rst_n`` is held low for at least the
-   chip reset minimum.
+2. ``clk`` and ``smp_clk`` run while ``rst_n`` is held low for at least 200 ns.
 3. ``rst_n`` is released while ``spi_cs_n`` is high.
-4. After the stated delay, the first transfer reads ``ID``, which confirms the
-   SPI port and gives ``LANES``.
+4. The first transfer, whose first rising edge of ``spi_sclk`` comes 100 ns or
+   more after ``rst_n`` rises, reads ``ID``. This confirms the SPI port and
+   gives ``LANES``.
 5. The global registers are written. The sample FIFO primes by itself once
    samples arrive, and ``STATUS.primed`` then reads 1.
 6. ``STATUS.underflow`` is cleared. It is set after reset because the read
    slots before the first prime find no sample.
 
-A sample reset or a core reset is asserted and released by writing
-``CONTROL``. Neither disturbs the SPI port, and the core reset leaves all
-register values in place.
+The resets and their minimum lengths are listed below. Their full behaviour is
+given in the interface specification, sections 2.1 and 2.2.
 
-3 Channel hand-over
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Reset
+     - Asserted by
+     - Minimum length
+     - Note
+   * - chip reset
+     - ``rst_n`` low
+     - 200 ns
+     - with ``clk`` and ``smp_clk`` running
+   * - sample reset
+     - ``CONTROL.sample_reset`` written 1
+     - until written 0
+     - at least one further SPI transfer
+   * - core reset
+     - ``CONTROL.core_reset`` written 1
+     - until written 0
+     - register values and the SPI port are kept
+   * - SPI shift reset
+     - ``spi_cs_n`` high
+     - 100 ns
+     - between any two transfers
+
+A sample or core reset takes effect two ``clk`` cycles after its write
+completes in the core domain. The core reset ends in the lanes, the loop
+engine and the formatter four ``clk`` cycles after the write of 0 completes.
+During a core reset ``mp_clk`` keeps running and the other record port outputs
+stay low.
+
+5 SPI programming
+=================
+
+The SPI port works in mode 0, most significant bit first. The transfers are
+listed below. Their fields are given in the interface specification, section
+3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Transfer
+     - Bits on ``spi_mosi``
+     - Length
+     - Time at 20 MHz
+   * - write
+     - command 0x02, address (16), data (32)
+     - 56 bits
+     - 2.8 us
+   * - read
+     - command 0x03, address (16), dummy (8), then data (32) on ``spi_miso``
+     - 64 bits
+     - 3.2 us
+
+A write takes effect once its 32nd data bit is sampled. A transfer that ends
+early has no effect. ``spi_cs_n`` stays high for at least 100 ns between
+transfers.
+
+The timing at the pins is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - ``spi_mosi`` and ``spi_cs_n`` valid after the falling edge of ``spi_sclk``
+     - 20 ns at most
+   * - ``spi_miso`` valid after the rising edge of ``spi_sclk``
+     - 22 ns at most
+   * - first read data bit (bit 31) driven after
+     - the rising edge that samples the eighth dummy bit
+   * - host captures each read bit on
+     - the next rising edge of ``spi_sclk``
+   * - ``spi_miso`` while ``spi_cs_n`` is high
+     - high impedance
+
+6 Channel hand-over
 ===================
 
 The hand-over steps are given in the interface specification, section 4.2. A
-write at 20 MHz takes at least 2.8 us (56 bits), about 115 samples, and a read
-4.4 us. The configuration registers are best written first. The host then
-reads ``SAMPLE_COUNT``, chooses a ``START_SAMPLE`` at a code period boundary of
-the signal a few thousand samples ahead, and writes ``START_SAMPLE``,
-``CODE_PHASE``, ``CARRIER_PHASE`` and ``COMMAND.start``. A read of
-``CHANNEL_STATE`` then shows ``armed`` or ``running``. A channel that reads
-``late`` is given a later ``START_SAMPLE`` and started again.
+write takes about 115 samples at 20 MHz, so the configuration registers are
+best written first. The host then reads ``SAMPLE_COUNT``, chooses a
+``START_SAMPLE`` at a code period boundary of the signal a few thousand
+samples ahead, and writes ``START_SAMPLE``, ``CODE_PHASE``, ``CARRIER_PHASE``
+and ``COMMAND.start``. A read of ``CHANNEL_STATE`` then shows ``armed`` or
+``running``. A channel that reads ``late`` is given a later ``START_SAMPLE`` and
+started again.
 
-4 Sample-count alignment
+7 Sample-count alignment
 ========================
 
 The host must know which of its samples carries which ``SAMPLE_COUNT``, both to
@@ -70,21 +251,79 @@ later sample the next count. The stop sets ``STATUS.underflow`` and the
 ``lost`` flag in the next records, which is expected. Any later underflow or
 overflow breaks the alignment, and the host then repeats it.
 
-5 Record port
+8 Record port
 =============
 
 The host samples ``mp_data``, ``mp_valid`` and ``mp_epoch`` on the rising edge
-of ``mp_clk``. The chip meets a 7 ns output delay into 10 pF against
-``mp_clk`` at its pin (clocking and timing document, section 4.2). The data are
+of ``mp_clk``. The chip changes them half a ``clk`` period before the falling
+edge of ``mp_clk`` and meets a 7 ns output delay into 10 pF against ``mp_clk``
+at its pin (clocking and timing document, section 4.2). The data are
 therefore settled 7 ns before each rising edge of ``mp_clk`` at the pins and
-do not change before it. The board traces of ``mp_clk`` and the ten data and
-control lines are matched, and each load stays within 10 pF. The content and
-timing of a stream are given in the interface specification, sections 4.4
-and 7. During a core reset ``mp_clk`` keeps running and the other outputs stay
-low.
+do not change before it. Each byte is held for one ``mp_clk`` period. The
+board traces of ``mp_clk`` and the ten data and control lines are matched, and
+each load stays within 10 pF.
 
-6 Memory BIST
-=============
+A stream starts exactly 120 ``clk`` cycles after the epoch-ending sample was
+read from the crossing, with ``mp_epoch`` high on its first byte. It is
+``96 * LANES`` bytes (288 in this part), and ``mp_valid`` is high for exactly
+those bytes. The content is given in the interface specification, sections
+4.4 and 7.
+
+9 Scan
+======
+
+The four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south
+side. Their content is listed below (specification, section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Chain
+     - Head
+     - Remainder
+   * - 0
+     - ``smp_clk`` flops, then a lockup latch
+     - rising-edge ``clk`` flops
+   * - 1
+     - ``spi_sclk`` flops, then a lockup latch
+     - rising-edge ``clk`` flops
+   * - 2
+     - falling-edge record port registers
+     - rising-edge ``clk`` flops
+   * - 3
+     - rising-edge ``clk`` flops
+     - rising-edge ``clk`` flops
+
+The chains are shifted in the steps below.
+
+1. ``test_mode`` is set to 1. Every reset synchronizer is then bypassed, and
+   the reset bits and ``spi_cs_n`` no longer reset any flop.
+2. ``rst_n`` is held high and ``spi_cs_n`` low.
+3. ``scan_en`` is set to 1.
+4. One shift clock of at most 20 MHz drives ``clk``, ``smp_clk`` and
+   ``spi_sclk`` together, and each rising edge moves every chain by one bit.
+
+The tester's timing in shift is listed below, against the rising edge of the
+shift clock at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - shift clock period
+     - 50 ns at least
+   * - ``scan_in`` valid after the rising edge
+     - 0 to 10 ns
+   * - ``scan_out`` strobe before the next rising edge
+     - 10 ns at most before it, and not before the edge that launched it
+   * - ``scan_en``, ``test_mode``, ``rst_n`` and ``spi_cs_n``
+     - static during the shift
+
+10 Memory BIST
+==============
 
 BIST is run in the steps below. The status bits are given in the interface
 specification, section 5.4.
@@ -96,22 +335,62 @@ specification, section 5.4.
    was still running, and the host repeats from step 2.
 5. ``BIST_STATUS`` is polled until ``done`` is 1, and the fail bits give the
    result of each macro.
-6. The channels are handed over again.
+6. The channels are handed over again, since BIST destroys the SRAM contents.
 
 No record is sent for an epoch that ends during BIST.
 
-7 Scan
-======
-
-The scan pins ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en`` and
-``test_mode`` are on the south side. For shift, ``test_mode`` and ``scan_en``
-are 1, ``rst_n`` is held high, and one shift clock of at most 20 MHz drives
-``clk``, ``smp_clk`` and ``spi_sclk``. The content of the four chains is
-given in the specification, section 10.
-
-8 Sign-off status
+11 Static IR drop
 =================
 
-Layout sign-off is open, and its figures are given in the README and in runs/.
-Until it closes, the timing, IR and port figures of these documents are
-targets and not measured results.
+The static drop is judged on each core rail from the supply pads, without the
+pad cells' own current. The frozen design is judged with the activity of the
+tracking run, and the power-virus ECO with that of the virus run, whose limit
+of 2% at 1.25 times the virus power is 1.6% (19.2 mV) at the virus power. The
+figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - Run and database
+     - Rail
+     - Limit
+     - Drop
+     - Worst place
+   * - tracking, frozen
+     - VDD
+     - 24 mV
+     - not yet measured
+     - not yet measured
+   * - tracking, frozen
+     - VSS
+     - 24 mV
+     - not yet measured
+     - not yet measured
+   * - virus, ECO
+     - VDD
+     - 19.2 mV
+     - not yet measured
+     - not yet measured
+   * - virus, ECO
+     - VSS
+     - 19.2 mV
+     - not yet measured
+     - not yet measured
+
+12 Known limitations
+====================
+
+The layout is not signed off. Until it is, the timing, power, IR and port
+figures of these documents are targets and not measured results, and the
+README gives the state of each. The power-virus ECO has been tried only on a
+trial database without signal wiring. Its straps, vias and clock buffer moves
+are therefore shown, but not its routing or its effect on timing.
+
+The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
+is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,
+and a capture at the 20 MHz shift rate has more time than that.
+
+An overflow of the sample FIFO means that ``smp_clk`` is not locked to
+``clk``. The FIFO is then not re-primed, and the host recovers with a sample
+reset and a new alignment (section 7).

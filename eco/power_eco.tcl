@@ -373,13 +373,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -instances [lmap inst $spread {$inst getName}] \
-    -left $::env(ECO_CLOCK_PADDING) -right $::env(ECO_CLOCK_PADDING)
+# set_placement_padding looks instances up by name and misses the escaped
+# names of the tree's buffers, so the padding goes on the instances directly
+foreach inst $spread {
+    dpl::set_padding_inst $inst $::env(ECO_CLOCK_PADDING) $::env(ECO_CLOCK_PADDING)
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set_placement_padding -instances [lmap inst $spread {$inst getName}] -left 0 -right 0
+foreach inst $spread {
+    dpl::set_padding_inst $inst 0 0
+}
 check_placement -verbose
 
 set moved {}

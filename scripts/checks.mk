@@ -1,11 +1,11 @@
 # ============================================================================
-# checks.mk: scan, four-state, skew and utilization checks
+# checks.mk: scan, four-state, skew, utilization and reserved checks
 # ============================================================================
 
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization
+.PHONY: check-scan check-xprop check-skew check-utilization check-reserved
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -60,3 +60,15 @@ UTIL_LIMIT ?= 55
 check-utilization:
 	UTIL_DB=$(UTIL_DB) UTIL_LIMIT=$(UTIL_LIMIT) \
 	    $(RUN_CHECK) check-utilization 300 openroad -no_init -threads 1 -exit scripts/check_utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Reserved strap positions
+# ----------------------------------------------------------------------------
+
+# The frozen routed database still holds the reservations that the power
+# ECO fills, so the check reads it and not the ECO's
+RESERVED_DB ?= $(RESULTS)/6_final.odb
+
+check-reserved:
+	RESERVED_DB=$(RESERVED_DB) \
+	    $(RUN_CHECK) check-reserved 900 openroad -no_init -threads 1 -exit scripts/check_reserved.tcl
