@@ -20,9 +20,11 @@ ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A clock buffer counts as bunched with this many others within the window
 # (um) around it, and is legalized with this many free sites on each side
+# and no further than the reach (um) from where it stood
 export ECO_CLOCK_WINDOW     = 10
 export ECO_CLOCK_NEIGHBOURS = 8
-export ECO_CLOCK_PADDING    = 4
+export ECO_CLOCK_PADDING    = 2
+export ECO_CLOCK_REACH      = 50
 
 # Antenna repair and reroute rounds after the ECO route
 export ECO_ANTENNA_ROUNDS = 3

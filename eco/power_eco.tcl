@@ -378,7 +378,7 @@ foreach inst [$block getInsts] {
 foreach inst $spread {
     dpl::set_padding_inst $inst $::env(ECO_CLOCK_PADDING) $::env(ECO_CLOCK_PADDING)
 }
-detailed_placement
+detailed_placement -max_displacement $::env(ECO_CLOCK_REACH)
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

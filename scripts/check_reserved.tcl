@@ -62,8 +62,10 @@ proc overlaps {reserved bin_height layer x1 y1 x2 y2} {
     return ""
 }
 
-set shape   [odb::dbShape]
 set shapes  0
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set nets    0
 set inside  0
 set printed 0
@@ -77,14 +79,25 @@ foreach net [$block getNets] {
     }
     incr nets
     set boxes {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        $wire getShape $index $shape
-        if {[$shape isVia]} {
-            foreach box [$shape getViaBoxes] {
-                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [[$box getTechLayer] getName] \
+                        [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+                        [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
-        } else {
-            lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     foreach box $boxes {

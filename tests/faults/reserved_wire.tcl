@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Deliberate test input for check-reserved. A new signal net gets one
-# Metal5 wire, across the middle of the first reserved Metal5 position
-# (PROBE_PLACE inside) or 10 um below it (outside).
+# Metal5 wire with a via down to Metal4 at its end, across the middle of
+# the first reserved Metal5 position (PROBE_PLACE inside) or 10 um below
+# it (outside).
 read_db $::env(PROBE_DB_IN)
 
 set block  [ord::get_db_block]
@@ -28,6 +29,14 @@ if {$::env(PROBE_PLACE) eq "outside"} {
 }
 set x [expr {([$slot xMin] + [$slot xMax]) / 2}]
 
+set via ""
+foreach candidate [[ord::get_db_tech] getVias] {
+    if {[$candidate getTopLayer] eq $metal5} {
+        set via $candidate
+        break
+    }
+}
+
 set net [odb::dbNet_create $block reserved_probe]
 $net setSigType SIGNAL
 set wire [odb::dbWire_create $net]
@@ -36,6 +45,7 @@ $encoder begin $wire
 $encoder newPath $metal5 ROUTED
 $encoder addPoint [expr {$x - [ord::microns_to_dbu 20]}] $y
 $encoder addPoint [expr {$x + [ord::microns_to_dbu 20]}] $y
+$encoder addTechVia $via
 $encoder end
 
 puts "Probe wire on Metal5 at y [ord::dbu_to_microns $y] um, $::env(PROBE_PLACE) the position at\
