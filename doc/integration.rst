@@ -317,8 +317,10 @@ shift clock at the pins.
      - 50 ns at least
    * - ``scan_in`` valid after the rising edge
      - 0 to 10 ns
-   * - ``scan_out`` strobe before the next rising edge
-     - 10 ns at most before it, and not before the edge that launched it
+   * - ``scan_out`` settled before the next rising edge
+     - 10 ns
+   * - ``scan_out`` held after that edge
+     - 0 ns
    * - ``scan_en``, ``test_mode``, ``rst_n`` and ``spi_cs_n``
      - static during the shift
 

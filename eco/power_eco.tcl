@@ -59,7 +59,8 @@ if {[llength $m5_slots] == 0 || [llength $keepouts] == 0 || [llength $top1_bands
 # ----------------------------------------------------------------------------
 
 # Rails by height, strap centres and widths by layer, and every via
-# centre, each by net. Short Metal5 shapes are pad and ring joints.
+# centre, each by net. Metal5 shapes shorter than a tenth of the core are
+# not straps.
 set rails [dict create]
 set top1_x  [dict create VDD {} VSS {}]
 set m5_y    [dict create VDD {} VSS {}]
