@@ -41,8 +41,8 @@ reason = "The ECO moves bunched clock buffers of the tree, places the fill cells
 # fail the check that the straps' positions were kept free
 [[fault]]
 name    = "signal_in_reserved_position"
-needs   = ["$frozen/6_final.odb"]
-build   = "env PROBE_PLACE=inside PROBE_DB_IN=$frozen/6_final.odb PROBE_DB_OUT=$frozen/6_final.odb openroad -no_init -threads 1 -exit tests/faults/reserved_wire.tcl"
+needs   = ["build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb"]
+build   = "env PROBE_PLACE=inside PROBE_DB_IN=build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb PROBE_DB_OUT=build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb openroad -no_init -threads 1 -exit tests/faults/reserved_wire.tcl"
 command = "make check-reserved"
 says    = "signal shapes inside"
 
