@@ -324,6 +324,8 @@ ci-flow: early check-floorplan-gp
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+include eco/eco.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -361,4 +363,6 @@ signoff-checks:
 	    || failed="$$failed check-xprop-final"; \
 	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
 	$(SUBMAKE) check-utilization || failed="$$failed check-utilization"; \
+	$(SUBMAKE) check-reserved || failed="$$failed check-reserved"; \
+	$(SUBMAKE) check-antenna || failed="$$failed check-antenna"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -1,11 +1,11 @@
 # ============================================================================
-# checks.mk: scan, four-state, skew and utilization checks
+# checks.mk: own checks of the netlists, layout and GDS
 # ============================================================================
 
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization check-antenna
+.PHONY: check-scan check-xprop check-skew check-utilization check-reserved check-antenna
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -71,3 +71,15 @@ ANTENNA_THREADS ?= 8
 
 check-antenna:
 	$(RUN_CHECK) check-antenna 5400 scripts/check_antenna.sh $(ANTENNA_GDS) $(CHECK_DIR)/antenna $(ANTENNA_THREADS)
+
+# ----------------------------------------------------------------------------
+# Reserved strap positions
+# ----------------------------------------------------------------------------
+
+# The frozen routed database still holds the reservations that the power
+# ECO fills, so the check reads it and not the ECO's
+RESERVED_DB ?= $(RESULTS)/6_final.odb
+
+check-reserved:
+	RESERVED_DB=$(RESERVED_DB) \
+	    $(RUN_CHECK) check-reserved 900 openroad -no_init -threads 1 -exit scripts/check_reserved.tcl
