@@ -82,10 +82,11 @@ report_worst_paths "Worst paths at global route"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 if {$::env(GRT_REPAIR_MINUTES) > 0} {
     exclude_record_port
-    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
     repair_hold_with_scan
+
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
@@ -114,8 +115,8 @@ global_connect
 estimate_parasitics -global_routing
 report_corners "Timing after the antenna step"
 if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
-    global_route -start_incremental
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
     repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
