@@ -105,12 +105,19 @@ export CTS_ROOT_BUFFER            = sg13g2_buf_8
 export CTS_CLUSTER_SIZE           = 8
 export CTS_CLUSTER_DIAMETER       = 60
 export CTS_MACRO_CLUSTER_DIAMETER = 150
-export CTS_BUF_DISTANCE           = 100
+export CTS_BUF_DISTANCE           = 250
+
+# Buffer of the subtrees below the clk gates: a root beside each gate, a
+# middle level and the leaves
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
 
 # Buffers ahead of each early group of clk sinks bring its median arrival
 # to the latest group's, within the tolerance in ns
 export CLOCK_BALANCE_BUFFER    = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
+
+# Distance in um from an early clock gate to a tree buffer that may drive it
+export CLOCK_TAP_REACH = 200
 
 # Distance in um from the record port branch to the tree buffer that feeds it
 export CLOCK_BRANCH_REACH = 500

@@ -26,6 +26,19 @@ proc location {inst} {
     return [list [microns $x] [microns $y]]
 }
 
+# A clock buffer on a net of its own, placed, with its input on a net
+proc clock_buffer {name master x y input} {
+    set block  [ord::get_db_block]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
 # Each falling-edge register gets an inverter of its own, so that the tree
 # builder sees every register of clk on one net
 repair_clock_inverters
@@ -128,6 +141,94 @@ puts [format "clk trunk: %.0f um from the pad to the core centre, %d buffers of 
     [microns [expr {round($trunk_length)}]] $trunk_stops $::env(CLOCK_TRUNK_BUFFER)]
 
 # ----------------------------------------------------------------------------
+# Gated subtrees
+# ----------------------------------------------------------------------------
+
+# Items {x y object} in groups of at most size, halved along the longer side
+# of their bounding box, each half taking its share of whole groups
+proc split_groups {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs     [lmap item $items {lindex $item 0}]
+    set ys     [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items  [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first  [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [split_groups [lrange $items 0 [expr {$first - 1}]] $size] \
+                   [split_groups [lrange $items $first end] $size]]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+    }
+    return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
+}
+
+# Each clk gate moves to the centroid of its registers and drives them
+# through a root buffer beside it, a middle level and a leaf level, every
+# net with at most the cluster size of loads. Every gated group has the
+# same depth whatever its size, so the groups need little balance after
+# the tree. The tree builder then sees each gate as one sink.
+set gate_index   0
+set gate_count   0
+set gate_buffers 0
+set gate_moved   {}
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clk_net} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    lassign [centroid $sinks] gate_x gate_y
+    lassign [[$inst findITerm CLK] getAvgXY] -> old_x old_y
+    lappend gate_moved [microns [expr {abs($gate_x - $old_x) + abs($gate_y - $old_y)}]]
+    $inst setLocation $gate_x $gate_y
+
+    set index [incr gate_index]
+    set gate_root_net [clock_buffer clock_gate_root_$index $::env(CLOCK_GATE_BUFFER) \
+        [microns $gate_x] [microns $gate_y] $gated_net]
+    incr gate_buffers
+
+    set leaves {}
+    foreach group [split_groups $sinks $::env(CTS_CLUSTER_SIZE)] {
+        lappend leaves [concat [centroid $group] [list $group]]
+    }
+    foreach middle [split_groups $leaves $::env(CTS_CLUSTER_SIZE)] {
+        lassign [centroid $middle] x y
+        set middle_net [clock_buffer clock_gate_middle_[incr gate_buffers] $::env(CLOCK_GATE_BUFFER) \
+            [microns $x] [microns $y] $gate_root_net]
+        foreach leaf $middle {
+            lassign $leaf x y group
+            set leaf_net [clock_buffer clock_gate_leaf_[incr gate_buffers] $::env(CLOCK_GATE_BUFFER) \
+                [microns $x] [microns $y] $middle_net]
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+        }
+    }
+    incr gate_count
+}
+set gate_moved [lsort -real $gate_moved]
+puts [format "Gated subtrees: %d clk gates, %d buffers, gates moved a median %.0f um, at most %.0f um" \
+    $gate_count $gate_buffers [lindex $gate_moved [expr {[llength $gate_moved] / 2}]] [lindex $gate_moved end]]
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -137,12 +238,25 @@ set root_net $clk_net
 if {![string match clock_root* [[[$root_net getFirstOutput] getInst] getName]]} {
     utl::error FLW 503 "The clk trunk does not end on its root buffer."
 }
-# The builder passes the trunk, whose nets have one load each, and grows the
-# clk tree from the root's net, with the clock gates and SRAMs on a tree of
-# their own above the register tree. No non-default rule goes on the tree,
-# because repair after it stops on the rule's vias (ODB-0445).
-set before_tree [llength [$block getInsts]]
+# The builder grows the clk tree from the root's net, with the clock gates
+# and SRAMs on a tree of their own above the register tree, and the trees
+# of smp_clk and spi_sclk. It is given every net that it is to build, so it
+# leaves the trunk and the gated subtrees alone. The smp_clk gates keep
+# trees of the builder's own. No non-default rule goes on the tree, because
+# repair after it stops on the rule's vias (ODB-0445). The builder adds no
+# dummy loads, since the balance step below evens out the groups.
+set tree_nets [list [$root_net getName]]
+foreach port {smp_clk spi_sclk} {
+    set net [[pad_pin $port p2c] getNet]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        }
+    }
+}
 clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable \
@@ -152,25 +266,12 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -apply_ndr none \
+    -dont_use_dummy_load \
     -repair_clock_nets
-set after_tree [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
 # Record port branch
 # ----------------------------------------------------------------------------
-
-# A clock buffer on a net of its own, placed, with its input on a net
-proc clock_buffer {name master x y input} {
-    set block  [ord::get_db_block]
-    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    return $output
-}
 
 # The branch buffer at the middle of the east edge splits into a north and
 # a south buffer beside the two halves of the port. Its input starts on the
@@ -318,6 +419,54 @@ set before  [group_medians $groups]
 set target  [tcl::mathfunc::max {*}[lmap entry $tree_entries {dict get $before $entry}]]
 set branch_delay [expr {[tcl::mathfunc::max {*}[lmap entry $record_entries {dict get $before $entry}]]
                         - [get_property [get_pins record_port_clock/A] arrival_max_rise]}]
+# An early clk gate moves onto the net of a tree buffer within reach whose
+# arrival comes closest to the one that the gate needs, if that saves at
+# least one balance buffer. No net takes more loads than a leaf cluster.
+set taps {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] -> x y
+    lappend taps [list $net $x $y [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise] \
+        [expr {[llength [$net getITerms]] - 1}]]
+}
+set tapped 0
+foreach entry $tree_entries {
+    set gate_pin [sta::sta_to_db_pin [get_pins $entry]]
+    set needed   [expr {$target - [dict get $before $entry]}]
+    if {![string match *lgcp* [[[$gate_pin getInst] getMaster] getName]] || $needed <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+        continue
+    }
+    set arrival [get_property [get_pins $entry] arrival_max_rise]
+    set wanted  [expr {$arrival + $needed}]
+    lassign [$gate_pin getAvgXY] -> gate_x gate_y
+    set best ""
+    set best_arrival [expr {$arrival + $::env(CLOCK_BALANCE_TOLERANCE)}]
+    set index 0
+    foreach tap $taps {
+        lassign $tap net x y tap_arrival loads
+        if {$loads < $::env(CTS_CLUSTER_SIZE) && $tap_arrival > $best_arrival
+            && $tap_arrival <= $wanted + $::env(CLOCK_BALANCE_TOLERANCE) / 2.0
+            && abs($x - $gate_x) + abs($y - $gate_y) <= [dbu $::env(CLOCK_TAP_REACH)]} {
+            set best $index
+            set best_arrival $tap_arrival
+        }
+        incr index
+    }
+    if {$best ne ""} {
+        set tap [lindex $taps $best]
+        $gate_pin disconnect
+        $gate_pin connect [lindex $tap 0]
+        lset taps $best 4 [expr {[lindex $tap 4] + 1}]
+        incr tapped
+    }
+}
+puts "Branch balance: $tapped clk gates moved onto tree buffers"
+estimate_parasitics -placement
+set before [group_medians $groups]
+
 set early {}
 foreach entry $tree_entries {
     if {$target - [dict get $before $entry] > $::env(CLOCK_BALANCE_TOLERANCE)} {
@@ -400,12 +549,32 @@ check_placement -verbose
 # New buffers and inverters join the supply nets
 global_connect
 
+# Clock cells by kind, counted by the names that each step gives them
+set kinds {
+    {trunk                 {^clock_(trunk|root)}}
+    {{gated subtrees}      {^clock_gate_}}
+    {{tree builder}        {^clkbuf_}}
+    {{tree builder loads}  {^clkload}}
+    {balance               {^clock_balance_}}
+    {{record port}         {^record_port_}}
+}
+set counts [dict create]
+foreach inst [$block getInsts] {
+    foreach kind $kinds {
+        if {[regexp [lindex $kind 1] [$inst getName]]} {
+            dict incr counts [lindex $kind 0]
+            break
+        }
+    }
+}
 puts "Clock tree cells"
-puts [format "  %-28s %6d" "trunk buffers" $trunk_stops]
-puts [format "  %-28s %6d" "tree buffers" [expr {$after_tree - $before_tree}]]
-puts [format "  %-28s %6d" "record port buffers" 4]
-puts [format "  %-28s %6d" "balance buffers" $balance_buffers]
-puts [format "  %-28s %6d" "padded clock buffers" [llength $clock_buffers]]
+set total 0
+foreach kind $kinds {
+    set count [expr {[dict exists $counts [lindex $kind 0]] ? [dict get $counts [lindex $kind 0]] : 0}]
+    puts [format "  %-28s %6d" [lindex $kind 0] $count]
+    incr total $count
+}
+puts [format "  %-28s %6d" total $total]
 
 estimate_parasitics -placement
 report_clock_trees
