@@ -269,6 +269,48 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The builder can leave a net above the fanout limit (16 loads on the
+# spi_sclk root). Its loads are split into groups of the cluster size, each
+# behind a buffer of its own, until no clock buffer drives more.
+set split_count 0
+set oversize {}
+foreach net [$block getNets] {
+    lappend oversize $net
+}
+while {[llength $oversize] > 0} {
+    set next {}
+    foreach net $oversize {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+            continue
+        }
+        foreach group [split_groups $loads $::env(CTS_CLUSTER_SIZE)] {
+            lassign [centroid $group] x y
+            set group_net [clock_buffer clock_split_[incr split_count] $::env(CLOCK_GATE_BUFFER) \
+                [microns $x] [microns $y] $net]
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+        }
+        lappend next $net
+    }
+    set oversize $next
+}
+puts "Fanout splits: $split_count buffers"
+
 # ----------------------------------------------------------------------------
 # Record port branch
 # ----------------------------------------------------------------------------
@@ -419,54 +461,6 @@ set before  [group_medians $groups]
 set target  [tcl::mathfunc::max {*}[lmap entry $tree_entries {dict get $before $entry}]]
 set branch_delay [expr {[tcl::mathfunc::max {*}[lmap entry $record_entries {dict get $before $entry}]]
                         - [get_property [get_pins record_port_clock/A] arrival_max_rise]}]
-# An early clk gate moves onto the net of a tree buffer within reach whose
-# arrival comes closest to the one that the gate needs, if that saves at
-# least one balance buffer. No net takes more loads than a leaf cluster.
-set taps {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-        continue
-    }
-    lassign [$driver getAvgXY] -> x y
-    lappend taps [list $net $x $y [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise] \
-        [expr {[llength [$net getITerms]] - 1}]]
-}
-set tapped 0
-foreach entry $tree_entries {
-    set gate_pin [sta::sta_to_db_pin [get_pins $entry]]
-    set needed   [expr {$target - [dict get $before $entry]}]
-    if {![string match *lgcp* [[[$gate_pin getInst] getMaster] getName]] || $needed <= $::env(CLOCK_BALANCE_TOLERANCE)} {
-        continue
-    }
-    set arrival [get_property [get_pins $entry] arrival_max_rise]
-    set wanted  [expr {$arrival + $needed}]
-    lassign [$gate_pin getAvgXY] -> gate_x gate_y
-    set best ""
-    set best_arrival [expr {$arrival + $::env(CLOCK_BALANCE_TOLERANCE)}]
-    set index 0
-    foreach tap $taps {
-        lassign $tap net x y tap_arrival loads
-        if {$loads < $::env(CTS_CLUSTER_SIZE) && $tap_arrival > $best_arrival
-            && $tap_arrival <= $wanted + $::env(CLOCK_BALANCE_TOLERANCE) / 2.0
-            && abs($x - $gate_x) + abs($y - $gate_y) <= [dbu $::env(CLOCK_TAP_REACH)]} {
-            set best $index
-            set best_arrival $tap_arrival
-        }
-        incr index
-    }
-    if {$best ne ""} {
-        set tap [lindex $taps $best]
-        $gate_pin disconnect
-        $gate_pin connect [lindex $tap 0]
-        lset taps $best 4 [expr {[lindex $tap 4] + 1}]
-        incr tapped
-    }
-}
-puts "Branch balance: $tapped clk gates moved onto tree buffers"
-estimate_parasitics -placement
-set before [group_medians $groups]
-
 set early {}
 foreach entry $tree_entries {
     if {$target - [dict get $before $entry] > $::env(CLOCK_BALANCE_TOLERANCE)} {
@@ -555,6 +549,7 @@ set kinds {
     {{gated subtrees}      {^clock_gate_}}
     {{tree builder}        {^clkbuf_}}
     {{tree builder loads}  {^clkload}}
+    {{fanout splits}       {^clock_split_}}
     {balance               {^clock_balance_}}
     {{record port}         {^record_port_}}
 }
