@@ -82,7 +82,7 @@ report_worst_paths "Worst paths at global route"
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 if {$::env(GRT_REPAIR_MINUTES) > 0} {
     exclude_record_port
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+    repair_design -slew_margin 20 -cap_margin 20
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
     repair_hold_with_scan
 
