@@ -50,11 +50,13 @@ for item in root.iter("item"):
     rule = item.findtext("category").strip("'")
     counts[rule] = counts.get(rule, 0) + 1
 for rule, count in sorted(counts.items()):
-    print(f"  {rule:12s} {count:6d}")
+    print(f"  {rule:20s} {count:6d}")
 if not rules:
     print("FAIL  check-antenna  the report lists no rule")
+    sys.exit(1)
 elif counts:
     print(f"FAIL  check-antenna  {sum(counts.values())} violations of {len(counts)} rules")
+    sys.exit(1)
 else:
     print(f"PASS  check-antenna  no violation of {len(rules)} rules")
 PY
