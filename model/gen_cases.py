@@ -636,6 +636,45 @@ def case_search():
     return case
 
 
+def case_saturation():
+    rng = np.random.default_rng(808)
+
+    # A strong signal in lane 0 saturates its energies within a few code
+    # periods, and a weaker one in lane 2 stays below the 16-bit search input
+    # with search_shift 0. The negative FLL gain puts a negative multiplicand
+    # into the carrier-side multiplier. The bench writes both groups before
+    # the first start, which comes as early as its own two writes allow.
+    runs = []
+    start = 314
+    for channel, band, pair, amplitude, phase in (
+            (0, BAND_A, BAND_A_PAIRS[0], 3.0, 64),
+            (6, BAND_A, BAND_A_PAIRS[4], 0.5, 168)):
+        sat, writes = tracked(channel, band, pair, 128, 0, rng, rng.uniform(-2000.0, 2000.0),
+                              lp=3, ld=3, int_length=1, amplitude=amplitude,
+                              sec_pilot=[0, 0, 1], sec_data=[0, 1, 1], pilot_phase=1,
+                              data_phase=2,
+                              chip_rate=RATE_MAX / 2 ** 32, code_doppler=False)
+        start = phase_start(start, phase)
+        sat.start = start
+        runs.append((channel, sat, writes))
+        start += 250
+
+    case = Case("saturation", global_writes(kp=4096, ki=512, kf=-32, kd=16384, aid=570,
+                                            acc_shift=2, search_shift=0, energy_shift=0,
+                                            epoch=EPOCH_MIN))
+    count = runs[0][1].start + 17 * 256 + 32
+    case.samples = synthesize(count, [run[1] for run in runs], 1.5, rng)
+    for channel, sat, writes in runs:
+        case.start(channel, sat.start, writes)
+    case.run()
+    frozen = {p.channel for p in case.periods if p.pilot_frozen}
+    if frozen != {0}:
+        raise RuntimeError(f"saturation: channels {sorted(frozen)} froze, expected channel 0 alone")
+    if not all(d.exact for d in case.dumps):
+        raise RuntimeError("saturation: a dump is not exact")
+    return case
+
+
 def restart_group(previous, writes):
     """The CONFIG write and every write that changes what ``previous`` set."""
     held = dict(previous)
@@ -876,12 +915,13 @@ CASES_BY_NAME = {
     "contention":     case_contention,
     "handover":       case_handover,
     "search":         case_search,
+    "saturation":     case_saturation,
     "codes":          case_codes,
     "handover_codes": case_handover_codes,
 }
 
 # The cases that the testbench reads; the others serve the model tests
-BENCH_CASES = ["workload", "virus", "contention", "search", "handover_codes"]
+BENCH_CASES = ["workload", "virus", "contention", "search", "saturation", "handover_codes"]
 
 
 def main(names):

@@ -29,6 +29,7 @@ module tca_chip_tb;
     wire        mp_valid;
     wire        mp_epoch;
     wire  [3:0] scan_out;
+    logic       test_mode = 1'b0;
 
     // A weak driver shows whether spi_miso is high impedance
     logic       miso_probe;
@@ -51,7 +52,7 @@ module tca_chip_tb;
         .mp_valid  (mp_valid),
         .mp_epoch  (mp_epoch),
         .scan_en   (1'b0),
-        .test_mode (1'b0),
+        .test_mode (test_mode),
         .scan_in   (4'h0),
         .scan_out  (scan_out)
     );
@@ -75,6 +76,7 @@ module tca_chip_tb;
     longint         smp_low_ps      = 12218;
     longint         smp_phase_ps    = 0;
     longint         smp_shift_ps    = 0;
+    int             smp_fast_left   = 0;
     longint         sample_delay_ps = 6000;
     bit             smp_running     = 0;
     event           smp_virtual_edge;
@@ -174,7 +176,8 @@ module tca_chip_tb;
 
     // smp_clk at three clk periods from the same time base, so the two stay
     // locked in frequency. While stopped, its edges still pass as virtual
-    // edges, and a shift moves the phase of every later edge.
+    // edges, and a shift moves the phase of every later edge. Each fast
+    // period is one clk period short, which fills the crossing.
     initial begin : sample_clock
         bit launching;
         smp_clk = 1'b0;
@@ -195,8 +198,10 @@ module tca_chip_tb;
             end
             #((smp_high_ps - sample_delay_ps) * 1ps);
             smp_clk = 1'b0;
-            #((smp_low_ps + smp_shift_ps) * 1ps);
+            #((smp_low_ps + smp_shift_ps - ((smp_fast_left > 0) ? clk_period_ps : 0)) * 1ps);
             smp_shift_ps = 0;
+            if (smp_fast_left > 0)
+                smp_fast_left--;
         end
     end
 

@@ -214,6 +214,46 @@ task automatic sample_reset_released(int parity, channel_session running [LANES]
              stream_history[stream_history.size() - 1].latency);
 endtask
 
+// Interface specification section 4.1: a sample clock that runs fast for
+// 45 periods brings 15 samples more than the reads take, so the crossing
+// fills and drops samples. Overflow is set without a new prime, and every
+// lane marks the record of that epoch as lost. The host recovers with a
+// sample reset, which follows.
+task automatic sample_overflow(channel_session running [LANES]);
+    channel_session lost [LANES];
+    channel_session after;
+    longint         boundary;
+    bit [31:0]      status;
+    bit [31:0]      prime;
+    boundary = latest_epoch_count();
+    boundary = boundary + ((count_now() - boundary) / scoreboard.epoch_length + 1) * scoreboard.epoch_length;
+    wait_count(boundary + 20);
+    foreach (running[i]) begin
+        lost[i] = plain_copy(running[i], boundary + 1, 1);
+        after   = plain_copy(running[i], boundary + scoreboard.epoch_length + 1, 2);
+        scoreboard.add(lost[i]);
+        scoreboard.add(after);
+    end
+    fifo_watch    = 0;
+    smp_fast_left = 45;
+    wait (smp_fast_left == 0);
+    map_valid = 0;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_PRIME_COUNT, prime);
+    if (status[2:0] !== 3'b110)
+        fail($sformatf("STATUS %h after the sample clock ran fast, expected overflow and still primed", status));
+    if (longint'(prime) != map_prime)
+        fail($sformatf("PRIME_COUNT %0d after an overflow, expected %0d: the crossing primed again", prime,
+                       map_prime));
+    while (latest_epoch_count() < boundary + scoreboard.epoch_length)
+        wait_streams(1);
+    foreach (running[i])
+        if (lost[i].records_checked != 1)
+            fail($sformatf("channel %0d: %0d records with lost set checked for the epoch of an overflow, expected 1",
+                           running[i].channel, lost[i].records_checked));
+    $display("epoch: overflow with STATUS %h, lost set in the records of channels 0, 3 and 6", status);
+endtask
+
 // A stop of the sample clock with running channels: underflow, and the
 // lost flag in exactly the record of the epoch with the missed slots
 task automatic sample_clock_stop(channel_session running [LANES]);
@@ -429,13 +469,15 @@ task automatic test_epoch();
     for (int phase = 1; phase < 6; phase++)
         core_reset_released(phase, 0);
 
-    // Sample resets in both cadence slots and a stopped sample clock, with
-    // a channel running in every lane, since each lane keeps its own lost flag
+    // An overflow, sample resets in both cadence slots and a stopped sample
+    // clock, with a channel running in every lane, since each lane keeps its
+    // own lost flag
     for (int lane = 0; lane < LANES; lane++) begin
         start_plain(3 * lane, running);
         lane_running[lane] = running;
     end
     wait_streams(1);
+    sample_overflow(lane_running);
     for (int parity = 0; parity < 2; parity++)
         sample_reset_released(parity, lane_running);
     sample_clock_stop(lane_running);

@@ -191,6 +191,33 @@ task automatic chip_reset(realtime length_ns = 250.0);
     chip_reset_release();
 endtask
 
+// Interface specification section 1.1: with test_mode at 1 every internal
+// reset follows rst_n alone. After a chip reset in test mode the crossing
+// must still prime. The SPI shift reset is bypassed as well, so the check
+// makes exactly one transfer before test_mode returns to 0.
+task automatic test_mode_reset();
+    bit [31:0] status;
+    spi_cs_n = 1'b1;
+    spi_sclk = 1'b0;
+    chip_reset_assert();
+    test_mode = 1'b1;
+    #(CHIP_RESET_MINIMUM_NS * 1ns);
+    rst_n = 1'b1;
+    map_valid  = 0;
+    fifo_watch = 0;
+    shadow.delete();
+    scoreboard.clear_sessions();
+    wait_samples(40);
+    reg_read(REG_STATUS, status);
+    if (status[3:0] !== 4'b0101)
+        fail($sformatf("STATUS %h after a chip reset in test mode, expected primed with underflow", status));
+    chip_reset_assert();
+    #(CHIP_RESET_MINIMUM_NS * 1ns);
+    test_mode = 1'b0;
+    #(CHIP_RESET_MINIMUM_NS * 1ns);
+    chip_reset_release();
+endtask
+
 // ============================================================================
 // Sample clock and count mapping
 // ============================================================================

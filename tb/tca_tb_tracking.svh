@@ -326,6 +326,41 @@ task automatic search_aligned_integrations(int channel, int int_length);
                        channel, short_seen, full_seen));
 endtask
 
+// Datapath arithmetic sections 3 and 4 with search_shift 0: channel 0 in
+// lane 0 saturates its energies and freezes, channel 6 in lane 2 stays
+// below the 16-bit search input, and a negative FLL gain drives the loop.
+// The records are checked against the model throughout, so the frozen
+// flag must appear exactly when the model sets it.
+task automatic saturation_case();
+    channel_session session;
+    int             frozen_records;
+    bit [31:0]      states;
+
+    // Channels still running would meet the case's dumps in the loop engine
+    reg_read(REG_CHANNEL_STATE, states);
+    for (int c = 0; c < CHANNELS; c++)
+        if (channel_state(states, c) == STATE_RUNNING || channel_state(states, c) == STATE_ARMED)
+            stop_channels(c, c);
+    case_traffic = 1;
+    run_case("saturation");
+    case_traffic = 0;
+    case_summary(8);
+    session = session_of(0);
+    frozen_records = 0;
+    foreach (stream_history[i])
+        if (longint'(stream_history[i].epoch_count()) > session.start_count
+            && longint'(stream_history[i].epoch_count()) <= session.last_count
+            && stream_history[i].words[0][0][21])
+            frozen_records++;
+    $display("saturation: %0d records of channel 0 show its search frozen", frozen_records);
+    $display("FIGURE saturation_frozen_records %0d", frozen_records);
+    if (frozen_records < 2)
+        fail($sformatf("saturation: %0d records of channel 0 show its search frozen, expected at least 2",
+                       frozen_records));
+    stop_channels(0, CHANNELS - 1);
+    fifo_check("end of the saturation case");
+endtask
+
 // The reset values, register classes, back-to-back writes and late starts
 // use channel 5, which the search case leaves free, and the epoch length
 // checks change only the record timing, so they all run alongside the case:
@@ -333,7 +368,7 @@ endtask
 // EPOCH_LENGTH values written in the first epoch cannot change its length,
 // and the case's own length is written back before it ends.
 task automatic test_search();
-    watchdog_ns = 1_700_000;
+    watchdog_ns = 2_000_000;
     chip_reset();
     case_traffic = 1;
     run_case("search", 0, -1, -1, 1, 0);
@@ -355,6 +390,10 @@ task automatic test_search();
     search_found_phases();
     search_aligned_integrations(2, 4);
     search_saturation(4);
+    stage("search case done");
+    saturation_case();
+    stage("saturation case done");
+    test_mode_reset();
 endtask
 
 // ============================================================================
