@@ -639,20 +639,22 @@ def case_search():
 def case_saturation():
     rng = np.random.default_rng(808)
 
-    # A strong signal in lane 0 saturates its energies within a few code
-    # periods, and a weaker one in lane 2 stays below the 16-bit search input
-    # with search_shift 0. The negative FLL gain puts a negative multiplicand
+    # Channel 0 in lane 0 takes a signal at full scale on a 256-chip code,
+    # so its one-period pilot sums pass the 16-bit search input with
+    # search_shift 0, and its energies saturate and freeze within a few code
+    # periods. Channel 6 in lane 2 takes a weaker signal that stays below
+    # the search input. The negative FLL gain puts a negative multiplicand
     # into the carrier-side multiplier. The bench writes both groups before
     # the first start, which comes as early as its own two writes allow.
     runs = []
     start = 314
-    for channel, band, pair, amplitude, phase in (
-            (0, BAND_A, BAND_A_PAIRS[0], 3.0, 64),
-            (6, BAND_A, BAND_A_PAIRS[4], 0.5, 168)):
-        sat, writes = tracked(channel, band, pair, 128, 0, rng, rng.uniform(-2000.0, 2000.0),
-                              lp=3, ld=3, int_length=1, amplitude=amplitude,
-                              sec_pilot=[0, 0, 1], sec_data=[0, 1, 1], pilot_phase=1,
-                              data_phase=2,
+    for channel, pair, length, amplitude, secondary, phases, phase in (
+            (0, BAND_A_PAIRS[0], 256, 6.0, ([0], [0]), (0, 0), 64),
+            (6, BAND_A_PAIRS[4], 128, 0.5, ([0, 0, 1], [0, 1, 1]), (1, 2), 168)):
+        sat, writes = tracked(channel, BAND_A, pair, length, 0, rng, rng.uniform(-2000.0, 2000.0),
+                              lp=len(secondary[0]), ld=len(secondary[1]), int_length=1,
+                              amplitude=amplitude, sec_pilot=secondary[0], sec_data=secondary[1],
+                              pilot_phase=phases[0], data_phase=phases[1],
                               chip_rate=RATE_MAX / 2 ** 32, code_doppler=False)
         start = phase_start(start, phase)
         sat.start = start
@@ -662,7 +664,7 @@ def case_saturation():
     case = Case("saturation", global_writes(kp=4096, ki=512, kf=-32, kd=16384, aid=570,
                                             acc_shift=2, search_shift=0, energy_shift=0,
                                             epoch=EPOCH_MIN))
-    count = runs[0][1].start + 17 * 256 + 32
+    count = runs[0][1].start + 7 * 512 + 32
     case.samples = synthesize(count, [run[1] for run in runs], 1.5, rng)
     for channel, sat, writes in runs:
         case.start(channel, sat.start, writes)
@@ -672,6 +674,9 @@ def case_saturation():
         raise RuntimeError(f"saturation: channels {sorted(frozen)} froze, expected channel 0 alone")
     if not all(d.exact for d in case.dumps):
         raise RuntimeError("saturation: a dump is not exact")
+    widest = max(abs(d.raw["PI"]) for d in case.dumps if d.channel == 0)
+    if widest < 1 << 15:
+        raise RuntimeError("saturation: channel 0 never passes the 16-bit search input")
     return case
 
 
