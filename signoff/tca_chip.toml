@@ -40,3 +40,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "tca_mbist"
+text   = ["if (dout0 != {32{check_value[1]}}) begin", "if (dout1 != {32{check_value[1]}}) begin"]
+reason = "a BIST fail needs a faulty macro, and the SRAM models never return other data than was written"
+
+[[coverage.exclude]]
+module = "tca_lane_record"
+text   = ["if (rec_channel != 2'd3) begin"]
+reason = "the formatter addresses local channels 0 to 2 only, so rec_channel is never 3"
