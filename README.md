@@ -54,8 +54,8 @@ blocks does not apply to it.
 | Power-virus IR ECO | 2% at 1.25 times virus power | not run | none | open |
 | Seal ring, fill, DRC, LVS, antennas | clean | not run on a routed design | none | open |
 | Gatesim | every run from three random starts and all ones, synthesized and final netlists | synthesized netlist: all runs pass (bench one step before ea9ba7d; the final bench from seed 1 only); final netlist: none exists | gatesim, ea9ba7d | open |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 and 14 of 20 (bench one step before ea9ba7d) | mutants | open |
-| Coverage | 90% of lines and branches | not run | none | open |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 | mutants, 74b4151 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | coverage, e918bdc | met |
 
 Closed: the pinout, clocks, modes and memories; the specification and its
 review table; the bit-exact reference model; the constraints by mode
@@ -64,14 +64,15 @@ check; the locked planned size; the fixed outline; placed timing within its
 bound with the registered dump handshake and a reset release stage in every
 unit (run place-f1); the bench on three runs (37.4 s), with directed checks of the
 second review's cases 1 to 5 and assertions for the timing exceptions inside
-one clock family; a clock tree within the skew limit (run route-f1).
+one clock family; a clock tree within the skew limit (run route-f1); the
+mutant and coverage bars (run bench-v2).
 
 Open: setup at global route (-1.793 ns before a repair after the antenna
 step, which brought a trial to -0.202 ns); hold of `scan_in` against the
 tree's insertion delay; detailed routing, fill, seal ring, GDS and views;
 the full sign-off run in both modes and the IR map; gatesim on a final
-netlist, mutants (23 of 30 over all modules) and coverage; clock gates placed a median 129
-um from their registers; RTL freeze, which waits for the first full pass.
+netlist; clock gates placed a median 129 um from their registers; RTL
+freeze, which waits for the first full pass.
 
 ## Layout of the repository
 
