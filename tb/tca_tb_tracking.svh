@@ -327,10 +327,11 @@ task automatic search_aligned_integrations(int channel, int int_length);
 endtask
 
 // Datapath arithmetic sections 3 and 4 with search_shift 0: channel 0 in
-// lane 0 saturates its energies and freezes, channel 6 in lane 2 stays
-// below the 16-bit search input, and a negative FLL gain drives the loop.
-// The records are checked against the model throughout, so the frozen
-// flag must appear exactly when the model sets it.
+// lane 0 saturates its search input and its energies and freezes, channel 6
+// in lane 2 stays below the 16-bit search input, and a negative FLL gain
+// drives the loop. The records are checked against the model throughout,
+// so the frozen flag must appear exactly when the model sets it. The chip
+// reset that follows stops both channels.
 task automatic saturation_case();
     channel_session session;
     int             frozen_records;
@@ -357,7 +358,6 @@ task automatic saturation_case();
     if (frozen_records < 2)
         fail($sformatf("saturation: %0d records of channel 0 show its search frozen, expected at least 2",
                        frozen_records));
-    stop_channels(0, CHANNELS - 1);
     fifo_check("end of the saturation case");
 endtask
 
