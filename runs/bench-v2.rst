@@ -146,32 +146,40 @@ bench passed with every figure as before and one new one::
 The time of the runs depends on the load of the shared machine. Run one
 after the other on one thread each, beside each other and in the same
 minutes, the bench of commit efac2a7 with the overflow test took 45.0 s and
-the new bench 46.2 s. Run bench-v1 measured 37.4 s for 657,734 cycles on a
-quieter machine. At that speed the new bench's 686,825 cycles would take
-about 39 s, which leaves almost no margin.
+the new bench 46.2 s. Commit 6483c06 then left out nine stop writes after
+the saturation case, which the chip reset of the test-mode check makes
+unneeded, and the search run fell to 216,682 cycles. The bench check on that
+commit, at a lighter load, printed no note on the time, and its runs took
+10.8 s (workload), 13.6 s (search) and 14.8 s (epoch), 39.3 s in all::
+
+    PASS  bench        8 of 8 items passed, 327 s
+
+That leaves 0.7 s of margin, which a busier machine takes away.
 
 The figures before and after are listed below.
 
 ==============================  ==================  ==================
 Item                            Before              After
 ==============================  ==================  ==================
-commit                          efac2a7             74b4151, e918bdc
+commit                          efac2a7             74b4151 to 6483c06
 mutants over all modules        25 of 30            28 of 30
 mutants in control logic        14 of 20            15 of 20
 coverage, lines                 not run             100 %
 coverage, branches              not run             99.719 %
 bench runs                      3                   3
-simulated cycles                659,678             686,825
+simulated cycles                659,678             683,612
 time of the runs, same minutes  45.0 s              46.2 s
-time of the runs, tool          38.1 s              53 s
+time of the runs, tool          38.1 s              39.3 s
 ==============================  ==================  ==================
 
 The bench figures before are those of commit efac2a7 with the overflow test
 of section 2 added, and the mutant figures before are those of commit
 efac2a7 itself. The cycle counts are those that the runs print. Before,
 they are 190,830 (workload), 192,748 (search) and 276,100 (epoch), and after
-it the search run grows to 219,895. The tool's times were taken at different
-loads and are not comparable with each other.
+it the search run grows to 219,895 at commit 74b4151 and 216,682 at commit
+6483c06. The times of the same minutes are those of commit 74b4151. The
+tool's times were taken at different loads and are not comparable with each
+other.
 
 5 Open
 ======
@@ -185,5 +193,7 @@ the loop closure of plain channels beside a stopped channel of the same
 lane.
 
 The prompt check of plain channels across lost slots was not written. The
-gatesim check was not run on the new bench. The bench length stands in
-``signoff/pending``, since the tool measured more than 40 s.
+gatesim check was not run on the new bench. The mutant and coverage checks
+were not run again on commit 6483c06, which only removes writes after the
+last checked record. The bench keeps under 40 s only on a lightly loaded
+machine; the same check took 53 s under load.

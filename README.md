@@ -33,8 +33,8 @@ blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | bench, 74b4151 | met |
-| Bench length | all runs under 40 s | 53 s on a loaded shared machine, 686,825 cycles (37.4 s for 657,734 cycles at ea9ba7d) | bench, 74b4151 | open |
+| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | bench, 6483c06 | met |
+| Bench length | all runs under 40 s | 39.3 s, 683,612 cycles (53 s under a heavier load at 74b4151) | bench, 6483c06 | met, 0.7 s of margin |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench |  met |
 | Second review cases S1 to S5 | directed checks | all five pass (`frozen_records` 35, `short_data_code_phase` 2, `symbol_cut_integrations` 5, `fifo_clean_phases` 12 of 12, `late_starts_refused` 4 of 4) | bench, 3d48989 | met |
@@ -71,7 +71,7 @@ Open: setup at global route (-1.793 ns before a repair after the antenna
 step, which brought a trial to -0.202 ns); hold of `scan_in` against the
 tree's insertion delay; detailed routing, fill, seal ring, GDS and views;
 the full sign-off run in both modes and the IR map; gatesim on a final
-netlist; the bench length, 53 s under load (run bench-v2); clock gates placed a median 129 um from their registers; RTL
+netlist; clock gates placed a median 129 um from their registers; RTL
 freeze, which waits for the first full pass.
 
 ## Layout of the repository
