@@ -18,6 +18,7 @@ below, on a shared machine, at the thread counts given.
     signoff run signoff/tca_chip.toml --only coverage -j 1 --out build/signoff/coverage
     signoff run signoff/tca_chip.toml --only mutants -j 2 --out build/signoff/mutants2
     signoff run signoff/tca_chip.toml --only bench -j 3 --out build/signoff/bench3
+    signoff run signoff/tca_chip.toml --only bench -j 3 --out build/signoff/bench4
 
 1 Survivors
 ===========
