@@ -636,6 +636,50 @@ def case_search():
     return case
 
 
+def case_saturation():
+    rng = np.random.default_rng(808)
+
+    # Channel 0 in lane 0 takes a signal at full scale on a 256-chip code,
+    # so its one-period pilot sums pass the 16-bit search input with
+    # search_shift 0, and its energies saturate and freeze within a few code
+    # periods. Channel 6 in lane 2 takes a weaker signal that stays below
+    # the search input. The negative FLL gain puts a negative multiplicand
+    # into the carrier-side multiplier. The bench writes both groups before
+    # the first start, which comes as early as its own two writes allow.
+    runs = []
+    start = 314
+    for channel, pair, length, amplitude, secondary, phases, phase in (
+            (0, BAND_A_PAIRS[0], 256, 6.0, ([0], [0]), (0, 0), 64),
+            (6, BAND_A_PAIRS[4], 128, 0.5, ([0, 0, 1], [0, 1, 1]), (1, 2), 168)):
+        sat, writes = tracked(channel, BAND_A, pair, length, 0, rng, rng.uniform(-2000.0, 2000.0),
+                              lp=len(secondary[0]), ld=len(secondary[1]), int_length=1,
+                              amplitude=amplitude, sec_pilot=secondary[0], sec_data=secondary[1],
+                              pilot_phase=phases[0], data_phase=phases[1],
+                              chip_rate=RATE_MAX / 2 ** 32, code_doppler=False)
+        start = phase_start(start, phase)
+        sat.start = start
+        runs.append((channel, sat, writes))
+        start += 250
+
+    case = Case("saturation", global_writes(kp=4096, ki=512, kf=-32, kd=16384, aid=570,
+                                            acc_shift=2, search_shift=0, energy_shift=0,
+                                            epoch=EPOCH_MIN))
+    count = runs[0][1].start + 7 * 512 + 32
+    case.samples = synthesize(count, [run[1] for run in runs], 1.5, rng)
+    for channel, sat, writes in runs:
+        case.start(channel, sat.start, writes)
+    case.run()
+    frozen = {p.channel for p in case.periods if p.pilot_frozen}
+    if frozen != {0}:
+        raise RuntimeError(f"saturation: channels {sorted(frozen)} froze, expected channel 0 alone")
+    if not all(d.exact for d in case.dumps):
+        raise RuntimeError("saturation: a dump is not exact")
+    widest = max(abs(d.raw["PI"]) for d in case.dumps if d.channel == 0)
+    if widest < 1 << 15:
+        raise RuntimeError("saturation: channel 0 never passes the 16-bit search input")
+    return case
+
+
 def restart_group(previous, writes):
     """The CONFIG write and every write that changes what ``previous`` set."""
     held = dict(previous)
@@ -876,12 +920,13 @@ CASES_BY_NAME = {
     "contention":     case_contention,
     "handover":       case_handover,
     "search":         case_search,
+    "saturation":     case_saturation,
     "codes":          case_codes,
     "handover_codes": case_handover_codes,
 }
 
 # The cases that the testbench reads; the others serve the model tests
-BENCH_CASES = ["workload", "virus", "contention", "search", "handover_codes"]
+BENCH_CASES = ["workload", "virus", "contention", "search", "saturation", "handover_codes"]
 
 
 def main(names):

@@ -10,3 +10,4 @@ route-f1,3a4da53,2026-12-24,global route,3,-1.793,-28.98,,0,,3407858,,runs/route
 bench-v1,ea9ba7d,2026-12-24,bench,3,,,,,,,,runs/bench-v1.rst
 eco-t1,fbb1e21,2026-12-24,ECO edits (trial database without wiring),3,,,,,,,,runs/eco-t1.rst
 cts-t1,1b95e9c,2026-12-24,post-tree repair,3,-0.046,-0.110,0.095,,,3253077,,runs/cts-t1.rst
+bench-v2,74b4151,2026-12-25,bench,3,,,,,,,,runs/bench-v2.rst
