@@ -291,7 +291,10 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG  = signoff/tca_chip.toml
-FUNCTION_CHECKS = lock,design,bench
+# Mutants and coverage run in CI from the first passing bench and from RTL
+# freeze on, beside the flow, on the cores that it leaves
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+FUNCTION_CORES  = 6
 PLACED_GP       = $(RESULTS)/3_2_scan_stitch.odb
 
 .PHONY: cases check-cases bench early check-floorplan-gp ci ci-flow
@@ -305,7 +308,7 @@ check-cases: cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out build/signoff/function
 
 early: $(PLACED_GP)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) --out build/signoff/early
