@@ -177,12 +177,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/4_2_repair | $(RESULTS)/4_1_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+$(STAMPS)/5_1_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(RESULTS)/4_cts.odb
-	$(call run_stage,5_1_grt,global_route)
+$(RESULTS)/5_1_1_grt.odb: $(STAMPS)/5_1_1_grt | $(RESULTS)/4_cts.odb
+	$(call run_stage,5_1_1_grt,global_route)
 
-$(STAMPS)/5_2_drt: $(STAMPS)/5_1_grt $(SCRIPTS)/detail_route.tcl $(COMMON) FORCE
+$(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(COMMON) FORCE
+	$(call update_stamp,Routing)
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
+	$(call run_stage,5_1_2_repair,global_route_repair)
+
+$(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)

@@ -104,31 +104,9 @@ check_placement -verbose
 # New diodes and buffers join the supply nets
 global_connect
 
-# ----------------------------------------------------------------------------
-# Setup after the antenna step
-# ----------------------------------------------------------------------------
-
-# The hold buffers, the incremental route and the diodes come after the
-# first setup repair and load its paths again, so a last round repairs setup
-# on the final routes. Hold is not repaired again, and the antennas are
-# checked once more on the nets that this round rerouted.
-estimate_parasitics -global_routing
-report_corners "Timing after the antenna step"
-if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
-    repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
-    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-    check_placement -verbose
-    global_connect
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.log
 
 estimate_parasitics -global_routing
-report_clock_trees
-report_design_area
-write_timing_report 5_1_grt
+write_timing_report 5_1_1_grt
 
-write_guides $::env(RESULTS_DIR)/route.guide
-save_stage 5_1_grt.odb
+save_stage 5_1_1_grt.odb

@@ -1,0 +1,42 @@
+# ============================================================================
+# global_route_repair.tcl: setup repair on the final global routes
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+# The hold buffers, the incremental route and the diodes come after the
+# first setup repair and load its paths again. In the session that inserted
+# the diodes, repair_timing then stops with EST-0104 (inconsistent parasitics
+# state), so this last round runs in a session of its own on the saved
+# routes. Hold is not repaired again.
+open_tree_stage 5_1_1_grt.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+if {![grt::have_routes]} {
+    utl::error FLW 621 "5_1_1_grt.odb holds no global routes."
+}
+estimate_parasitics -global_routing
+report_corners "Timing on the final global routes"
+report_worst_paths "Worst paths on the final global routes"
+
+exclude_record_port
+if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
+    repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+
+    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    check_placement -verbose
+    global_connect
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas_final.log
+
+estimate_parasitics -global_routing
+report_clock_trees
+report_design_area
+write_timing_report 5_1_grt
+
+write_guides $::env(RESULTS_DIR)/route.guide
+save_stage 5_1_grt.odb
