@@ -481,56 +481,64 @@ the specifications, independently of the RTL.
 11.2 Bench runs
 ---------------
 
-The bench runs are listed below. Each run is selected by ``+test=NAME``.
+The bench has the four runs listed below, each selected by ``+test=NAME``.
+Every run starts with a chip reset, and the first epoch after it keeps the
+reset length of 40,920 samples (122,760 cycles), so each run places the
+checks that need no record in that epoch. The workload, search and epoch runs
+form the bench of the sign-off configuration, whose three runs must stay
+within 40 seconds together. The virus run is not in that list, because its
+first epoch alone costs about a third of that time. It runs as the power
+workload of the power-virus ECO and in the virus power check (section 11.4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 88
 
    * - Run
      - Checks
    * - ``workload``
-     - all channels tracking model signals for a sustained window, each
-       record against the model, throughput and loop closure figures, activity
-       for power
-   * - ``virus``
-     - highest-activity settings (floorplan document, section 6.2), SRAM
-       access counts per macro and ``mp_valid`` duty
-   * - ``closure``
-     - all channels ending an integration on one sample, each new word against
-       the model, closure without contention and with k channels ahead
-   * - ``epoch``
-     - constant stream latency across a core reset in each of the six cadence
-       phases, a sample reset at odd and even counts, ``smp_clk`` stopped for
-       ten periods, the epoch at and below its minimum, and a mid-epoch
-       ``EPOCH_LENGTH`` write
-   * - ``handover``
-     - hand-over at 2.5 kHz and 30 kHz Doppler on a channel that was tracking
-       another signal, ``COMMAND.start`` at each ``clk`` phase, first write-back
-       against the model, no code phase error, late starts
+     - In the first epoch, channel 7 handed over six times from -800 Hz to
+       30 kHz Doppler with its words in use after each first dump, and one
+       full period of eight standard L5, E5a and E5b codes. Then every
+       channel tracking and searching the workload case on short epochs,
+       each record and register view against the model, throughput, loop
+       closure and the SPI shift reset.
    * - ``search``
-     - L5 and E5a pilots at integration lengths 1, 2 and 4, E5b data, start from
-       random SRAM contents, saturation and freeze, three channels aligned at
-       the shortest code period with no update dropped
-   * - ``spi``
-     - back-to-back writes at 20 MHz with ``spi_cs_n`` rising 0 to 20 ns after
-       the last falling edge and the ``spi_sclk`` phase swept against ``clk``,
-       one register access per transfer, reads of each register class, a read
-       right after a write to the same address
-   * - ``resets``
-     - each reset alone and together at its minimum length, in mid-traffic,
-       from a random state and in each cycle of a transfer between clocks, and
-       an access in the first cycle after each reset ends
-   * - ``bist``
-     - a full BIST run, a start during a record stream and during a search
-       pass, fail reporting
-   * - ``codes``
-     - all 10,230 chips of the L5 I5 and Q5 codes for several PRNs, and of E5a
-       and E5b codes, against the model
-   * - ``fifo``
-     - priming at four of 16 entries with the ``smp_clk`` phase swept, no full
-       report after priming, underflow and overflow status, ``lost`` flags and
-       ``PRIME_COUNT``
+     - Search case: best phases found, saturation and freeze, each data
+       phase scored over its own secondary period, integrations cut at data
+       symbol boundaries, three channels aligned at the shortest code period.
+       Late starts, register reset values and classes, back-to-back writes
+       at 20 MHz, ``EPOCH_LENGTH`` below its minimum and written mid-epoch.
+   * - ``epoch``
+     - Chip reset at its minimum length and in each cycle of an SPI and a
+       sample transfer, the sample FIFO at twelve sample clock phases, core
+       and sample resets alone, together, in mid-traffic and during a stream,
+       the virus case on the shortest epochs, the contention case with
+       closure with k channels ahead, constant strobe latency, and BIST.
+   * - ``virus``
+     - Every channel tracking and searching at the settings of the floorplan
+       document, section 6.2, over a set number of windows of one shortest
+       epoch (``+virus_windows=N``, 16 by default): each record against the
+       model, each window exactly one epoch long with exactly one 288-byte
+       stream, which gives the ``mp_valid`` duty.
+
+The behaviours that earlier versions of this table gave runs of their own
+(closure, hand-over, SPI, resets, BIST, codes and FIFO) are checked inside
+these runs, as *Testbench cases*, section 4, lists.
+
+The BIST check of the epoch run writes ``BIST_CONTROL.start`` during a record
+stream and with a channel running, and expects it refused with the stream
+unchanged. It then starts a full March C- run between two streams, writes a
+second start and a ``COMMAND.start`` while it runs, and expects both ignored,
+no record stream, and a pass bit for each of the eight macros. A start that
+is refused only because a search pass still runs cannot be made from the
+pins. At 20 MHz an SPI write lands at least 356 ``clk`` cycles after the one
+before, and a lane's three channels must be stopped by three writes, so the
+pass of the channel stopped last, 240 cycles at most, has ended before the
+start can arrive.
+
+The bench does not see inside the chip, so it counts no SRAM accesses. The
+virus power check counts them on the netlist (section 11.4).
 
 11.3 Figures
 ------------
@@ -550,16 +558,36 @@ The bench prints the figures listed below.
    * - ``FIGURE loop_closure_cycles N``
      - longest closure without contention that the run observed, in ``clk``
        cycles
+   * - ``FIGURE workload_window_start_ns N``, ``workload_window_end_ns``
+     - strobes of the first and last stream of the workload case with every
+       channel running
+   * - ``FIGURE virus_window_start_ns N``, ``virus_window_end_ns``
+     - first and last strobe of the virus windows
+   * - ``FIGURE virus_windows N``, ``virus_window_cycles``
+     - number of virus windows and their total length in ``clk`` cycles
+   * - ``FIGURE virus_valid_duty_permille N``
+     - ``mp_valid`` high time over the virus windows, in thousandths (889
+       at the shortest epoch)
+   * - ``FIGURE virus_records_checked N``, ``virus_prompts_checked``
+     - records and dump prompts of the virus case checked against the model
+   * - ``FIGURE bist_macros_passed N``, ``bist_cycles``
+     - macros whose fail bit is clear after the March C- run, and the run's
+       length in ``clk`` cycles
 
 11.4 Power runs
 ---------------
 
 The ``workload`` run gives the activity for the static IR drop of the frozen
-design. The ``virus`` run gives it for the power-virus ECO. For power, both run
-on the final netlist through the SRAM models and across all three clocks, and
-no default toggle rate is used. The activity is thus simulated through the
-memories and across more than one clock, as in *Simulation-Based
-Circuit-Activity Estimation for FPGAs Containing Hard Blocks*, section 4.
+design, over the window from ``workload_window_start_ns`` to
+``workload_window_end_ns``. The window leaves out the first epoch, in which
+only the hand-over and code channels run and the record port is idle, so the
+power is that of sustained tracking. The ``virus`` run gives the activity for
+the power-virus ECO, over the window from ``virus_window_start_ns`` to
+``virus_window_end_ns``. For power, both run on the final netlist through the
+SRAM models and across all three clocks, and no default toggle rate is used.
+The activity is thus simulated through the memories and across more than one
+clock, as in *Simulation-Based Circuit-Activity Estimation for FPGAs
+Containing Hard Blocks*, section 4.
 
 The ``virus`` run is cut into windows of one measurement epoch each, and the
 power of each window is computed from its activity. The run is long enough
@@ -567,9 +595,24 @@ when the number of windows N meets Burch's criterion on total power, as given
 in *Statistical Power Estimation on FPGAs*, section 1 (Introduction). N must
 be at least the square of t S / (e p), where p and S are the mean and the
 standard deviation of the window powers, e is the relative error and t is the
-Student t value at the chosen confidence. The run uses a relative error of 5%
-at 95% confidence. It fails if the criterion is not met within 40,000 ``clk``
-cycles.
+Student t value for N - 1 degrees of freedom at the chosen confidence. The run
+uses a relative error of 5% at 95% confidence. It fails if the criterion is
+not met within 40,000 ``clk`` cycles, that is 60 windows.
+
+The virus power check (``make check-virus``) applies the criterion. It
+simulates the virus run on a netlist with Verilator, writes one SAIF file per
+window, and computes the power of each window at the typical corner with
+OpenSTA. It also counts the cycles in which each SRAM's ``A_MEN`` is high.
+A lane's coherent-sum SRAM must show 720 accesses per code period of 256
+samples, within one pass, and each record bank 72 accesses per epoch, within
+one fill.
+
+The static drop is linear in the current. The grid is a resistive network
+whose supply pads are held at the supply voltage, so the node voltages follow
+from G v = i with the cell currents i as sources. Those currents are taken as
+each cell's power over the nominal supply. Scaling every current by k scales
+every drop by k, so a drop of 2% at 1.25 times the virus power is a drop of
+2% / 1.25 = 1.6% (19.2 mV) at the virus power itself.
 
 11.5 Other checks
 -----------------

@@ -40,3 +40,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Power for the static IR of the frozen design
+# ----------------------------------------------------------------------------
+
+# Sustained tracking over the workload case's streams. The window leaves out
+# the first epoch, which keeps its reset length of 1 ms whatever the register
+# holds, and in which only the hand-over and code channels run and no record
+# is sent. The supplies enter at the block pins on the six VDD and six VSS
+# pads, so no sources are given.
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+from_ns  = "workload_window_start_ns"
+to_ns    = "workload_window_end_ns"

@@ -153,6 +153,7 @@ module tca_chip_tb;
     `include "tb/tca_tb_tracking.svh"
     `include "tb/tca_tb_ports.svh"
     `include "tb/tca_tb_access.svh"
+    `include "tb/tca_tb_virus.svh"
 
     // ========================================================================
     // Clocks
@@ -519,6 +520,7 @@ module tca_chip_tb;
             "workload": test_workload();
             "epoch":    test_epoch();
             "search":   test_search();
+            "virus":    test_virus();
             default:    fail($sformatf("no run named %s", test_name));
         endcase
         fifo_final_check();

@@ -338,6 +338,7 @@ task automatic bist_checks();
     reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after COMMAND.start during BIST");
     bist_wait_done(status, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
+    bist_macro_report(status);
     if (status !== 32'h6)
         fail($sformatf("BIST_STATUS %h after the run, expected done, refused and no failing macro", status));
     if (streams_seen != streams_before)

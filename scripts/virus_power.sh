@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# ============================================================================
+# virus_power.sh: virus run power per epoch window on a netlist
+# ============================================================================
+
+set -euo pipefail
+
+netlist=$1
+work=$2
+windows=$3
+from_ps=$4
+scripts=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$scripts/.." && pwd)
+kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
+period_ps=8145
+window_ps=$((3 * 216 * period_ps))
+
+mkdir -p "$work/models"
+
+step() {
+    local label=$1
+    local log=$2
+    shift 2
+    if ! "$@" > "$log" 2>&1; then
+        grep -E '^(FAIL|\[ERROR|%Error|ERROR|Error)' "$log" | head -5 || true
+        echo "FAIL  check-virus    $label failed, see $log"
+        exit 1
+    fi
+}
+
+if [ ! -f "$netlist" ]; then
+    echo "FAIL  check-virus    $netlist does not exist"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# As in the scan check, the models come from the kit's Liberty functions.
+# They sit in their own folder, which the trace leaves out.
+step "cell models" "$work/models.log" \
+    yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
+                 write_verilog -noattr $work/models/cells.v;
+                 design -reset;
+                 read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib;
+                 write_verilog -noattr $work/models/pads.v"
+cp "$scripts/sg13g2_slgcp_1.v" "$work/models/"
+for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist; do
+    cp "$kit/sg13g2_sram/verilog/$macro.v" "$work/models/"
+done
+cat > "$work/trace.vlt" <<VLT
+\`verilator_config
+tracing_off -file "$work/models/*"
+tracing_off -file "$root/tb/*"
+VLT
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Only the netlist's own nets are traced. The graph optimizer is left out,
+# as in the scan check.
+rm -rf "$work/obj"
+step "Verilator build" "$work/verilate.log" \
+    verilator --cc --exe --build --timing --trace-saif -fno-dfg --x-initial unique --x-assign unique \
+    -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps --top-module tca_chip_tb \
+    -j 2 --Mdir "$work/obj" -CFLAGS -O1 -I"$root" -I"$root/tb" \
+    "$work/trace.vlt" "$work/models/"*.v "$netlist" \
+    "$root/tb/tca_tb_pkg.sv" "$root/tb/tca_tb_check_pkg.sv" "$root/tb/tca_chip_tb.sv" \
+    "$scripts/virus_windows.cpp"
+
+# The windows start at the first strobe with every channel running, which a
+# run of the bench gives; "build" stops here
+if [ "$from_ps" = build ]; then
+    exit 0
+fi
+
+rm -f "$work"/window_*.saif
+cd "$root"
+"$work/obj/Vtca_chip_tb" +test=virus +virus_windows="$windows" +period_ns=8.145 \
+    +saif_from_ps="$from_ps" +saif_window_ps="$window_ps" +saif_windows="$windows" \
+    +saif_prefix="$work/window_" +verilator+rand+reset+2 +verilator+seed+1 > "$work/run.log" 2>&1 || true
+grep -E '^(FIGURE|BENCH|ERROR)' "$work/run.log"
+if ! tail -n 20 "$work/run.log" | grep -q '^BENCH PASS'; then
+    echo "FAIL  check-virus    the virus run did not pass on $netlist, see $work/run.log"
+    exit 1
+fi
+if ! grep -q "^FIGURE virus_window_start_ps $from_ps\$" "$work/run.log"; then
+    echo "FAIL  check-virus    the windows were cut from $from_ps ps, not at the run's first window"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Power per window and stopping rule
+# ----------------------------------------------------------------------------
+
+python3 "$scripts/virus_windows.py" durations "$work" "$windows" "$window_ps"
+step "power" "$work/power.log" \
+    env VIRUS_NETLIST="$netlist" VIRUS_WORK="$work" VIRUS_WINDOWS="$windows" \
+    openroad -no_init -threads 2 -exit "$scripts/virus_power.tcl"
+python3 "$scripts/virus_windows.py" judge "$work" "$windows" "$window_ps" "$netlist"
