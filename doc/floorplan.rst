@@ -219,9 +219,8 @@ virus therefore uses the settings listed below.
      - 1 code period
      - a dump at every code period
    * - measurement epoch
-     - ``EPOCH_LENGTH`` ``72 * LANES`` samples (288 for four lanes, 360 for
-       five)
-     - shortest epoch, ``mp_valid`` high for 768 of 864 cycles
+     - ``EPOCH_LENGTH`` ``72 * LANES`` samples (216 for three lanes)
+     - shortest epoch, ``mp_valid`` high for 576 of 648 cycles
    * - samples
      - codes alternating between 0 and 7 on both bands
      - all sample bits toggle at each sample

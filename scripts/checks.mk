@@ -5,7 +5,7 @@
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization
+.PHONY: check-scan check-xprop check-skew check-utilization check-virus
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -60,3 +60,17 @@ UTIL_LIMIT ?= 55
 check-utilization:
 	UTIL_DB=$(UTIL_DB) UTIL_LIMIT=$(UTIL_LIMIT) \
 	    $(RUN_CHECK) check-utilization 300 openroad -no_init -threads 1 -exit scripts/check_utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Virus power windows
+# ----------------------------------------------------------------------------
+
+# The virus run on a netlist with one SAIF file per epoch window, the power
+# of each window at the typical corner, Burch's rule on those powers and the
+# SRAM accesses of each macro. The run holds the first 1 ms epoch, so the
+# build and the run take about an hour on two cores.
+VIRUS_NETLIST ?= $(RESULTS)/1_2_yosys.v
+VIRUS_WINDOWS ?= 16
+
+check-virus:
+	$(RUN_CHECK) check-virus 7200 scripts/virus_power.sh $(VIRUS_NETLIST) $(CHECK_DIR)/virus $(VIRUS_WINDOWS)

@@ -8,7 +8,6 @@ set -euo pipefail
 netlist=$1
 work=$2
 windows=$3
-from_ps=$4
 scripts=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$scripts/.." && pwd)
 kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
@@ -53,6 +52,8 @@ cat > "$work/trace.vlt" <<VLT
 \`verilator_config
 tracing_off -file "$work/models/*"
 tracing_off -file "$root/tb/*"
+public_flat_rd -module "tca_chip_tb" -var "mp_clk"
+public_flat_rd -module "tca_chip_tb" -var "mp_epoch"
 VLT
 
 # ----------------------------------------------------------------------------
@@ -70,24 +71,20 @@ step "Verilator build" "$work/verilate.log" \
     "$root/tb/tca_tb_pkg.sv" "$root/tb/tca_tb_check_pkg.sv" "$root/tb/tca_chip_tb.sv" \
     "$scripts/virus_windows.cpp"
 
-# The windows start at the first strobe with every channel running, which a
-# run of the bench gives; "build" stops here
-if [ "$from_ps" = build ]; then
-    exit 0
-fi
-
 rm -f "$work"/window_*.saif
 cd "$root"
 "$work/obj/Vtca_chip_tb" +test=virus +virus_windows="$windows" +period_ns=8.145 \
-    +saif_from_ps="$from_ps" +saif_window_ps="$window_ps" +saif_windows="$windows" \
-    +saif_prefix="$work/window_" +verilator+rand+reset+2 +verilator+seed+1 > "$work/run.log" 2>&1 || true
+    +saif_window_ps="$window_ps" +saif_windows="$windows" \
+    +saif_prefix="$work/window_" +verilator+rand+reset+2 +verilator+seed+1 > "$work/run.log" 2>&1 \
+    && status=0 || status=$?
 grep -E '^(FIGURE|BENCH|ERROR)' "$work/run.log"
-if ! tail -n 20 "$work/run.log" | grep -q '^BENCH PASS'; then
+if [ "$status" -ne 0 ] || ! tail -n 20 "$work/run.log" | grep -q '^BENCH PASS'; then
     echo "FAIL  check-virus    the virus run did not pass on $netlist, see $work/run.log"
     exit 1
 fi
-if ! grep -q "^FIGURE virus_window_start_ps $from_ps\$" "$work/run.log"; then
-    echo "FAIL  check-virus    the windows were cut from $from_ps ps, not at the run's first window"
+from_ps=$(sed -n 's/^SAIF windows from \([0-9]*\) ps$/\1/p' "$work/run.log")
+if ! grep -q "^FIGURE virus_window_start_ps ${from_ps:-none}\$" "$work/run.log"; then
+    echo "FAIL  check-virus    the SAIF windows start at ${from_ps:-no} ps, not at the bench's first window"
     exit 1
 fi
 
