@@ -88,7 +88,8 @@ when performance is reduced. The findings are listed below.
      - BIST is accepted only with the formatter and search idle, blocks starts
        and epochs, and the wrapper idles both ports around each change of
        ``A_BIST_EN``.
-     - bench behaviour bist (epoch run)
+     - bench behaviour bist (epoch run), with the result of every macro, also
+       in gatesim on the netlists
    * - R9 Loop engine contention bound
      - An iterative divider and one shared multiplier were busy six and five
        cycles per dump, so the twelfth aligned channel closed at 100 cycles.
@@ -119,7 +120,8 @@ when performance is reduced. The findings are listed below.
      - high
      - The virus uses the shortest legal code period and epoch, and each window
        of its stopping rule spans at least one epoch.
-     - bench behaviour virus (epoch run)
+     - virus run, and the virus power check (``make check-virus``) with SRAM
+       accesses per macro and Burch's rule (run virus-v1)
    * - R13 Search read-modify-write against SRAM read time
      - The macro's slow-corner clock-to-output left about 1.7 ns for a sign and
        a 16-bit add, and three cycles per entry needed 1,080 cycles for three

@@ -43,8 +43,9 @@ step "cell models" "$work/models.log" \
                  write_verilog -noattr $work/models/cells.v;
                  design -reset;
                  read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib;
+                 delete sg13g2_IOPadTriOut16mA;
                  write_verilog -noattr $work/models/pads.v"
-cp "$scripts/sg13g2_slgcp_1.v" "$work/models/"
+cp "$scripts/sg13g2_slgcp_1.v" "$scripts/sg13g2_IOPadTriOut16mA.v" "$work/models/"
 for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist; do
     cp "$kit/sg13g2_sram/verilog/$macro.v" "$work/models/"
 done
@@ -62,7 +63,6 @@ VLT
 
 # Only the netlist's own nets are traced. The graph optimizer is left out,
 # as in the scan check.
-rm -rf "$work/obj"
 step "Verilator build" "$work/verilate.log" \
     verilator --cc --exe --build --timing --trace-saif -fno-dfg --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps --top-module tca_chip_tb \

@@ -106,8 +106,10 @@ task automatic bist_macro_report(bit [31:0] status);
     int    passed;
     passed = 0;
     for (int m = 0; m < MACROS; m++) begin
-        if (m < 2 * LANES)
-            name = $sformatf("lane %0d %s", m / 2, (m % 2 == 0) ? "coherent sums" : "energies");
+        if (m < 2 * LANES && m % 2 == 0)
+            name = $sformatf("lane %0d coherent sums", m / 2);
+        else if (m < 2 * LANES)
+            name = $sformatf("lane %0d energies", m / 2);
         else
             name = $sformatf("record bank %0d", m - 2 * LANES);
         $display("bist: %-22s %s", name, status[16 + m] ? "fail" : "pass");
