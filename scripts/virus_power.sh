@@ -37,7 +37,6 @@ fi
 # ----------------------------------------------------------------------------
 
 # As in the scan check, the models come from the kit's Liberty functions.
-# They sit in their own folder, which the trace leaves out.
 step "cell models" "$work/models.log" \
     yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
                  write_verilog -noattr $work/models/cells.v;
@@ -51,8 +50,6 @@ for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_
 done
 cat > "$work/trace.vlt" <<VLT
 \`verilator_config
-tracing_off -file "$work/models/*"
-tracing_off -file "$root/tb/*"
 public_flat_rd -module "tca_chip_tb" -var "mp_clk"
 public_flat_rd -module "tca_chip_tb" -var "mp_epoch"
 VLT
@@ -61,8 +58,10 @@ VLT
 # Simulation
 # ----------------------------------------------------------------------------
 
-# Only the netlist's own nets are traced. The graph optimizer is left out,
-# as in the scan check.
+# Everything is traced. A tracing_off on the bench's files would also drop
+# the netlist below its dut instance, and Verilator keeps a net's trace in
+# the cell model that drives it. The graph optimizer is left out, as in the
+# scan check.
 step "Verilator build" "$work/verilate.log" \
     verilator --cc --exe --build --timing --trace-saif -fno-dfg --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps --top-module tca_chip_tb \
@@ -71,11 +70,16 @@ step "Verilator build" "$work/verilate.log" \
     "$root/tb/tca_tb_pkg.sv" "$root/tb/tca_tb_check_pkg.sv" "$root/tb/tca_chip_tb.sv" \
     "$scripts/virus_windows.cpp"
 
+# The run starts from all zeros. Verilator sees no edge on a reset that is
+# low from time 0, so the models' asynchronous reset never acts on flops
+# whose clock is stopped during the reset, such as the SPI shift logic, and
+# a random start leaves them at their random values. Random starts are the
+# sign-off gatesim's part.
 rm -f "$work"/window_*.saif
 cd "$root"
 "$work/obj/Vtca_chip_tb" +test=virus +virus_windows="$windows" +period_ns=8.145 \
     +saif_window_ps="$window_ps" +saif_windows="$windows" \
-    +saif_prefix="$work/window_" +verilator+rand+reset+2 +verilator+seed+1 > "$work/run.log" 2>&1 \
+    +saif_prefix="$work/window_" +verilator+rand+reset+0 > "$work/run.log" 2>&1 \
     && status=0 || status=$?
 grep -E '^(FIGURE|BENCH|ERROR)' "$work/run.log"
 if [ "$status" -ne 0 ] || ! tail -n 20 "$work/run.log" | grep -q '^BENCH PASS'; then
@@ -95,5 +99,5 @@ fi
 python3 "$scripts/virus_windows.py" durations "$work" "$windows" "$window_ps"
 step "power" "$work/power.log" \
     env VIRUS_NETLIST="$netlist" VIRUS_WORK="$work" VIRUS_WINDOWS="$windows" \
-    openroad -no_init -threads 2 -exit "$scripts/virus_power.tcl"
+    sta -no_init -exit "$scripts/virus_power.tcl"
 python3 "$scripts/virus_windows.py" judge "$work" "$windows" "$window_ps" "$netlist"

@@ -1,5 +1,5 @@
 # ============================================================================
-# virus_power.tcl: typical-corner power of each virus window
+# virus_power.tcl: typical-corner power of each virus window (OpenSTA)
 # ============================================================================
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,7 +15,7 @@ read_sdc flow/sdc/func.sdc
 
 # Windows
 for {set window 0} {$window < $::env(VIRUS_WINDOWS)} {incr window} {
-    read_saif -scope tca_chip_tb/dut $::env(VIRUS_WORK)/window_$window.saif
+    read_saif -scope tca_chip_tb/tca_chip_tb/dut $::env(VIRUS_WORK)/window_$window.saif
     if {$window == 0} {
         report_activity_annotation
     }

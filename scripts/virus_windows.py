@@ -99,11 +99,33 @@ def saif_high_times(path, wanted):
     return found
 
 
+def annotation(work):
+    """Pins annotated by each window's SAIF file, and those left out."""
+    text = (Path(work) / "power.log").read_text()
+    annotated = [int(n) for n in re.findall(r"Annotated (\d+) pin activities", text)]
+    missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    return annotated, int(missing.group(1)) if missing else None
+
+
 def judge(work, windows, window_ps, netlist):
     failed = False
     powers = window_powers(work)
     if sorted(powers) != list(range(windows)):
         print(f"FAIL  check-virus    power of {len(powers)} of {windows} windows in power.log")
+        return 1
+
+    # Every window must set the activity of 95% of the pins, as for the
+    # sign-off power check, or the rest would take a default rate
+    annotated, missing = annotation(work)
+    if len(annotated) != windows or missing is None:
+        print(f"FAIL  check-virus    {len(annotated)} SAIF reads reported for {windows} windows")
+        return 1
+    pins = annotated[0] + missing
+    share = min(annotated) / pins
+    print(f"annotated pins: {min(annotated)} to {max(annotated)} of {pins} ({100 * share:.1f}% at least)")
+    print(f"FIGURE virus_annotated_pct {100 * share:.1f}")
+    if share < 0.95:
+        print(f"FAIL  check-virus    {100 * share:.1f}% of the pins annotated, expected 95%")
         return 1
 
     # Burch's rule, over the first n windows for each n, and over the run
