@@ -8,3 +8,4 @@ place-i1,991bea2,2026-12-24,global route,3,-0.094,-1.08,,0,,,140145,runs/place-i
 place-f1,5ae79ef,2026-12-24,global route,3,-0.186,-0.594,,0,,3118176,140412,runs/place-f1.rst
 route-f1,3a4da53,2026-12-24,global route,3,-1.793,-28.98,,0,,3407858,,runs/route-f1.rst
 bench-v1,ea9ba7d,2026-12-24,bench,3,,,,,,,,runs/bench-v1.rst
+virus-v1,0f1c3e3,2026-12-25,bench,3,,,,,,,,runs/virus-v1.rst

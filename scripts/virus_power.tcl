@@ -20,5 +20,5 @@ for {set window 0} {$window < $::env(VIRUS_WINDOWS)} {incr window} {
         report_activity_annotation
     }
     puts "window $window"
-    report_power
+    report_power -digits 6
 }

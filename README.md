@@ -33,8 +33,12 @@ blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | bench, ea9ba7d | met |
-| Bench length | all runs under 40 s | 37.4 s | bench, ea9ba7d | met |
+| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | virus-v1, 0f1c3e3 | met |
+| Bench length | all runs under 40 s | 39.7 s (37.4 s in bench-v1) | virus-v1, 0f1c3e3 | met |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass, refused during a stream and with a channel running (RTL); not run on a netlist | virus-v1, 0f1c3e3 | open |
+| Virus run | every channel tracking and searching, under 40,000 cycles | 16 one-epoch windows, 10,368 cycles, `mp_valid` 888 per mille, 171 records checked; passes on the synthesized netlist | virus-v1 | met |
+| Virus SRAM accesses | coherent sums 720 per code period, banks 72 per epoch | 9,744 against 9,720, and 1,152 per bank in 16 windows (synthesized netlist) | virus-v1 | met |
+| Virus length by Burch's rule | 5% at 95% confidence within 40,000 cycles | not judged: 22.6% of pins annotated by the SAIF windows against 95% (`make check-virus`) | virus-v1 | open |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench |  met |
 | Second review cases S1 to S5 | directed checks | all five pass (`frozen_records` 35, `short_data_code_phase` 2, `symbol_cut_integrations` 5, `fifo_clean_phases` 12 of 12, `late_starts_refused` 4 of 4) | bench, 3d48989 | met |
@@ -50,7 +54,7 @@ blocks does not apply to it.
 | Scan | four balanced chains on the south pads | every chain shifts its traced length bit for bit (`make check-scan`, placed database) | 443aa0a database | met at placement |
 | No unknown control output after reset | four-state simulation | none unknown in 20 us (`make check-xprop`, synthesized netlist) | 443aa0a netlist | met |
 | Port budgets | sample 2 to 10 ns, record port 7 ns, SPI 20/22 ns | constrained (`signoff --early`); record port not timed on a routed database | none | open |
-| Static IR, tracking run | 2% (24 mV) per rail | not run | none | open |
+| Static IR, tracking run | 2% (24 mV) per rail | not run; `[power]` set to the tracking run's window at the typical corner | none | open |
 | Power-virus IR ECO | 2% at 1.25 times virus power | not run | none | open |
 | Seal ring, fill, DRC, LVS, antennas | clean | not run on a routed design | none | open |
 | Gatesim | every run from three random starts and all ones, synthesized and final netlists | synthesized netlist: all runs pass (bench one step before ea9ba7d; the final bench from seed 1 only); final netlist: none exists | gatesim, ea9ba7d | open |
@@ -109,5 +113,10 @@ clock tree, global and detailed routing, fill, seal ring and GDS, and
 `make signoff` runs every check of `signoff run signoff/tca_chip.toml` and
 then the project's own checks on the final database: `check-scan`,
 `check-xprop`, `check-skew` and `check-utilization` (scripts/checks.mk).
+`make check-virus` runs the virus run on a netlist with one SAIF file per
+epoch window, the power of each window in OpenSTA, Burch's rule on them and
+the SRAM accesses per macro. The virus run is not in the sign-off bench's
+list, which it would take past 40 s, and is the power workload of the
+power-virus ECO.
 `make signoff` has not yet been run to its end, since no routed database
 exists. The own checks run outside CI.
