@@ -132,8 +132,10 @@ first window, 1,001,146,747 ps. OpenSTA then annotated too few pins::
 The other 77% of the pins took OpenSTA's default activity, so the window
 powers (192 to 199 mW, mean 197.0 mW, S 1.75 mW at the 1 mW resolution of
 the report, which now prints six digits) are not the run's power, and
-Burch's criterion is not judged on them. The cause, most likely the names
-under which Verilator writes the nets of inlined cells, is not found yet.
+Burch's criterion is not judged on them. The SAIF files hold none of the
+netlist's 99,839 nets that Yosys names ``_N_``, because Verilator traces no
+signal whose name begins with an underscore unless ``--trace-underscore`` is
+given. The check now gives it, but has not been run again with it.
 
 The SRAM accesses come from the cycles with ``A_MEN`` high, which the SAIF
 files do give. Over the 16 windows they are listed below.
@@ -157,7 +159,8 @@ to the virus power.
 ======
 
 * Pin annotation of the SAIF windows (22.6% against 95%), and with it the
-  window powers and N, p, S and t of Burch's criterion.
+  window powers and N, p, S and t of Burch's criterion. ``make check-virus``
+  must run again with ``--trace-underscore``.
 * The power-virus ECO's configuration, with the virus run as its
   ``[power]`` workload.
 * Gatesim, which runs the epoch run and so shows the BIST result on the

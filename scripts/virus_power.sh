@@ -58,12 +58,12 @@ VLT
 # Simulation
 # ----------------------------------------------------------------------------
 
-# Everything is traced. A tracing_off on the bench's files would also drop
-# the netlist below its dut instance, and Verilator keeps a net's trace in
-# the cell model that drives it. The graph optimizer is left out, as in the
-# scan check.
+# Everything is traced, Yosys's own nets (_123_) included, which Verilator
+# leaves out by default. A tracing_off on the bench's files would also drop
+# the netlist below its dut instance. The graph optimizer is left out, as in
+# the scan check.
 step "Verilator build" "$work/verilate.log" \
-    verilator --cc --exe --build --timing --trace-saif -fno-dfg --x-initial unique --x-assign unique \
+    verilator --cc --exe --build --timing --trace-saif --trace-underscore -fno-dfg --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps --top-module tca_chip_tb \
     -j 2 --Mdir "$work/obj" -CFLAGS -O1 -I"$root" -I"$root/tb" \
     "$work/trace.vlt" "$work/models/"*.v "$netlist" \
