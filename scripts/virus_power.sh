@@ -61,11 +61,12 @@ VLT
 # Everything is traced, Yosys's own nets (_123_) included, which Verilator
 # leaves out by default. A tracing_off on the bench's files would also drop
 # the netlist below its dut instance. The graph optimizer is left out, as in
-# the scan check.
+# the scan check, and the C++ is built without optimization, because the
+# trace code took over 20 minutes a file at -O1.
 step "Verilator build" "$work/verilate.log" \
     verilator --cc --exe --build --timing --trace-saif --trace-underscore -fno-dfg --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --timescale 1ns/1ps --top-module tca_chip_tb \
-    -j 2 --Mdir "$work/obj" -CFLAGS -O1 -I"$root" -I"$root/tb" \
+    -j 2 --Mdir "$work/obj" -CFLAGS -O0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 -I"$root" -I"$root/tb" \
     "$work/trace.vlt" "$work/models/"*.v "$netlist" \
     "$root/tb/tca_tb_pkg.sv" "$root/tb/tca_tb_check_pkg.sv" "$root/tb/tca_chip_tb.sv" \
     "$scripts/virus_windows.cpp"
