@@ -11,3 +11,4 @@ bench-v1,ea9ba7d,2026-12-24,bench,3,,,,,,,,runs/bench-v1.rst
 eco-t1,fbb1e21,2026-12-24,ECO edits (trial database without wiring),3,,,,,,,,runs/eco-t1.rst
 cts-t1,1b95e9c,2026-12-24,post-tree repair,3,-0.046,-0.110,0.095,,,3253077,,runs/cts-t1.rst
 bench-v2,74b4151,2026-12-25,bench,3,,,,,,,,runs/bench-v2.rst
+virus-v1,0f1c3e3,2026-12-25,bench,3,,,,,,,,runs/virus-v1.rst

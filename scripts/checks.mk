@@ -5,7 +5,8 @@
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization check-reserved check-antenna
+.PHONY: check-scan check-xprop check-skew check-utilization check-reserved check-antenna check-virus
+
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -83,3 +84,17 @@ RESERVED_DB ?= $(RESULTS)/6_final.odb
 check-reserved:
 	RESERVED_DB=$(RESERVED_DB) \
 	    $(RUN_CHECK) check-reserved 900 openroad -no_init -threads 1 -exit scripts/check_reserved.tcl
+
+# ----------------------------------------------------------------------------
+# Virus power windows
+# ----------------------------------------------------------------------------
+
+# The virus run on a netlist with one SAIF file per epoch window, the power
+# of each window at the typical corner, Burch's rule on those powers and the
+# SRAM accesses of each macro. The run holds the first 1 ms epoch, so the
+# build and the run take about an hour on two cores.
+VIRUS_NETLIST ?= $(RESULTS)/1_2_yosys.v
+VIRUS_WINDOWS ?= 16
+
+check-virus:
+	$(RUN_CHECK) check-virus 7200 scripts/virus_power.sh $(VIRUS_NETLIST) $(CHECK_DIR)/virus $(VIRUS_WINDOWS)

@@ -59,3 +59,19 @@ reason = "a BIST fail needs a faulty macro, and the SRAM models never return oth
 module = "tca_lane_record"
 text   = ["if (rec_channel != 2'd3) begin"]
 reason = "the formatter addresses local channels 0 to 2 only, so rec_channel is never 3"
+
+# ----------------------------------------------------------------------------
+# Power for the static IR of the frozen design
+# ----------------------------------------------------------------------------
+
+# Sustained tracking over the workload case's streams. The window leaves out
+# the first epoch, which keeps its reset length of 1 ms whatever the register
+# holds, and in which only the hand-over and code channels run and no record
+# is sent. The supplies enter at the block pins on the six VDD and six VSS
+# pads, so no sources are given.
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+from_ns  = "workload_window_start_ns"
+to_ns    = "workload_window_end_ns"
