@@ -32,7 +32,7 @@ COMMON  = $(SCRIPTS)/open.tcl $(SDC_FILE)
 ABSTRACT_CORNERS = slow typ fast
 
 .PHONY: synth floorplan place cts grt route final gds abstract handoff stage-timing
-.PHONY: place-report check-floorplan clean-flow FORCE
+.PHONY: place-report picture-routed check-floorplan clean-flow FORCE
 
 synth:     $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -281,9 +281,15 @@ handoff: gds abstract
 # Timing at the slow corner, a global route for congestion and a picture
 place-report: place
 	$(call run_stage,3_5_report,report_place)
-	@cd $(BUILD) && FLOW_VARS=$(VARS) QT_QPA_PLATFORM=offscreen \
+	@cd $(BUILD) && FLOW_VARS=$(VARS) QT_QPA_PLATFORM=offscreen PICTURE_ODB=3_place.odb PICTURE_STATE=placed \
 	    openroad -no_init -no_splash -gui -exit $(CURDIR)/$(SCRIPTS)/picture.tcl \
 	    > $(LOGS)/3_6_picture.log 2>&1
+
+# The routed design in the same colours
+picture-routed: final
+	@cd $(BUILD) && FLOW_VARS=$(VARS) QT_QPA_PLATFORM=offscreen PICTURE_ODB=6_final.odb PICTURE_STATE=routed \
+	    openroad -no_init -no_splash -gui -exit $(CURDIR)/$(SCRIPTS)/picture.tcl \
+	    > $(LOGS)/6_4_picture.log 2>&1
 
 check-floorplan: place
 	cd $(BUILD) && FLOW_VARS=$(VARS) $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl

@@ -115,7 +115,7 @@ foreach port [dict get $side_ports east] y [dict get $side_y east] {
 # ----------------------------------------------------------------------------
 
 add_label -position [list 0 [expr {-4 * $margin}]] \
-    -anchor "left center" -color white -size 14 "[$block getName] placed"
+    -anchor "left center" -color white -size 14 "[$block getName] $::env(PICTURE_STATE)"
 
 set columns 3
 set column_width [expr {$die_size / $columns}]
@@ -149,4 +149,4 @@ set top [expr {$die_size + 0.6 * $border}]
 set area [list [expr {-$border}] [expr {$top - ($die_size + 2 * $border)}] \
                [expr {$die_size + $border}] $top]
 file mkdir $::env(PROJECT_DIR)/doc/images
-save_image -width 1400 -area $area $::env(PROJECT_DIR)/doc/images/tca_chip_placed.png
+save_image -width 1400 -area $area $::env(PROJECT_DIR)/doc/images/tca_chip_$::env(PICTURE_STATE).png

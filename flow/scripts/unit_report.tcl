@@ -5,7 +5,10 @@
 source [file join [file dirname [info script]] open.tcl]
 
 if {[ord::get_db_block] eq "NULL"} {
-    read_db $::env(RESULTS_DIR)/3_place.odb
+    if {![info exists ::env(PICTURE_ODB)]} {
+        set ::env(PICTURE_ODB) 3_place.odb
+    }
+    read_db $::env(RESULTS_DIR)/$::env(PICTURE_ODB)
 }
 set block [ord::get_db_block]
 
