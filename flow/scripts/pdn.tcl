@@ -231,6 +231,9 @@ set m5_half     [dbu [expr {$m5_width / 2}]]
 set m5_step     [dbu [expr {$m5_pitch / 2}]]
 set vss_offset  [dbu $row_height]
 
+set site_width  [dbu 0.48]
+set row_pitch   [dbu $row_height]
+
 set spare_m5 0
 set spare_stacks 0
 foreach strap $lane_straps {
@@ -260,6 +263,13 @@ foreach strap $lane_straps {
                         [expr {$x - $stack_width / 2 - $margin}] [expr {$rail_y - $rail_width / 2 - $margin}] \
                         [expr {$x + $stack_width / 2 + $margin}] [expr {$rail_y + $rail_width / 2 + $margin}]
                 }
+
+                # A cell under the landing would have pins that the router
+                # can reach only through the Metal2 keep-out, so the rows on
+                # both sides of the rail stay free of cells there
+                odb::dbBlockage_create $block \
+                    [expr {$x - $stack_width / 2 - $margin - $site_width}] [expr {$rail_y - $row_pitch}] \
+                    [expr {$x + $stack_width / 2 + $margin + $site_width}] [expr {$rail_y + $row_pitch}]
                 incr spare_stacks
             }
         }
