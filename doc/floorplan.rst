@@ -165,7 +165,11 @@ moving a signal wire. Its positions are reserved in the frozen design. Over the
 lane logic, one spare Metal5 position lies between each two neighbouring Metal5
 straps, and one spare TopMetal1 position between each two neighbouring
 TopMetal1 straps. Each spare Metal5 position carries a routing blockage, and
-its via stacks are kept free by keep-outs on Metal2 to Metal4. The horizontal
+its via stacks are kept free by keep-outs on Metal2 to Metal4. No cell is
+placed in the rows on either side of a landing (a placement blockage of 3.48
+by 7.56 um at each of the 4,539 landings, 2.4% of the core), because the
+router could reach the pins of such a cell only through the Metal2 keep-out.
+The horizontal
 sample and record buses are steered onto the tracks between them. The reserved
 tracks are counted in the routing budget from the first global route.
 
