@@ -197,7 +197,12 @@ With the fill, GDS, sign-off and own checks still to be measured, a clean
 6 Next
 ======
 
-* Rerun from the floorplan with the landing blockages, and route to GDS.
+* Rerun from the floorplan with the landing blockages, and route to GDS. A
+  rerun on commit 063f7a7 reached the end of the post-tree repair before it
+  was stopped ahead of global routing: placement at -0.07 ns with ideal
+  clocks, 5,315 clock buffers, clk insertion 3.02 to 3.51 ns at the slow
+  corner, setup +0.102 ns and hold +0.134 ns (slow) and +0.100 ns (fast)
+  after the repair. Its routing is not yet known.
 * Repair hold at global route to a margin of 0.05 ns, since the post-tree
   repair already holds 0.1 ns on placement wires and the rest of the
   stage's hold time went to endpoints inside that band.
