@@ -49,7 +49,7 @@ $(ECO_VARS): $(STAMPS)/vars
 # Straps, clock spreading and ECO route
 # ----------------------------------------------------------------------------
 
-$(ECO_STAMPS)/6_1_eco: $(ECO_FROZEN) eco/power_eco.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+$(ECO_STAMPS)/6_1_eco: $(ECO_FROZEN) eco/power_eco.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
 	@mkdir -p $(ECO_STAMPS)
 	$(update_stamp)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow scripts open.tcl]
+source [file join [file dirname [info script]] .. flow scripts route.tcl]
 
 set ::clock_tree_built 1
 read_libraries
@@ -437,33 +438,10 @@ if {!$::env(ECO_ROUTE)} {
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
 
-set route_options [list \
-    -output_drc  $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 \
-    -verbose 1]
-
-set start [clock seconds]
-detailed_route {*}$route_options
-puts [format "Detailed route: %d s" [expr {[clock seconds] - $start}]]
-
-# ----------------------------------------------------------------------------
-# Antennas, fill and supplies
-# ----------------------------------------------------------------------------
-
 # Rerouted long nets can break the antenna rule again, so repair and route
-# repeat until the check is clean or the rounds are spent
-set round 0
-while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-    remove_fillers
-    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    detailed_route {*}$route_options
-    incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
+# repeat as in the detailed route stage
+detailed_route_with_antennas $::env(REPORTS_DIR)/6_1_eco_drc.rpt $::env(ECO_ANTENNA_ROUNDS) \
+    $::env(REPORTS_DIR)/6_1_eco_antennas.log
 
 global_connect
 check_power_grid -net VDD

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] route.tcl]
 
 open_tree_stage 5_1_grt.odb
 
@@ -18,37 +19,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Detailed route and antennas
 # ----------------------------------------------------------------------------
 
-set route_options [list \
-    -output_drc  $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 \
-    -verbose 1]
-
-set start [clock seconds]
-detailed_route {*}$route_options
-puts [format "Detailed route: %d s" [expr {[clock seconds] - $start}]]
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# A diode needs a free site beside the gate, so the fill cells give way
-# while the diodes go in and come back after. Each round reroutes the nets
-# that changed.
-set round 0
-while {[check_antennas] && $round < $::env(DRT_ANTENNA_ITERATIONS)} {
-    remove_fillers
-    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    detailed_route {*}$route_options
-    incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.log
+detailed_route_with_antennas $::env(REPORTS_DIR)/5_2_route_drc.rpt $::env(DRT_ANTENNA_ITERATIONS) \
+    $::env(REPORTS_DIR)/5_2_antennas.log
 
 # New diodes and fill join the supply nets
 global_connect
