@@ -9,10 +9,11 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Placed tca_chip, run place-f1, coloured by unit](doc/images/tca_chip_placed.png)
+![Placed tca_chip, rerun of route-s1 on commit 063f7a7, coloured by unit](doc/images/tca_chip_placed.png)
 
-The picture is the placed design of run place-f1 (commit 5ae79ef), with the
-standard cells coloured by unit. Each lane fills the quadrant of its SRAM
+The picture is the placed design of the rerun of run route-s1 on commit
+063f7a7, with the standard cells coloured by unit and the rows beside the
+spare strap landings left free. Each lane fills the quadrant of its SRAM
 pair (north-west, north-east and south-west), the loop engine the south-east
 quadrant, and the data enter at the sample crossing in the west and leave
 through the formatter and its record banks in the east.
