@@ -7,7 +7,10 @@ SHELL       := /bin/bash
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_VARIANT  ?= base
-NUM_CORES     ?= 8
+# The stages run one at a time in a full build, so each takes the machine's
+# cores less one. CI runs the flow beside the bench at CI_CORES.
+NUM_CORES     ?= 14
+CI_CORES      ?= 8
 SDC_FILE      ?= $(CURDIR)/flow/sdc/func.sdc
 VERILOG_FILES ?= $(wildcard $(CURDIR)/rtl/*.sv)
 
@@ -329,7 +332,7 @@ check-floorplan-gp: $(PLACED_GP)
 
 # The bench is one long compile on one core, so it runs beside the flow
 ci: check-cases
-	$(MAKE) --no-print-directory -j2 --output-sync=target bench ci-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench ci-flow NUM_CORES=$(CI_CORES)
 
 ci-flow: early check-floorplan-gp
 

@@ -168,6 +168,13 @@ export GRT_ANTENNA_MARGIN           = 20
 export DRT_ANTENNA_ITERATIONS       = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# Hold margin of the repair at global route. The repair after the tree has
+# brought every endpoint to HOLD_SLACK_MARGIN already; at global route the
+# endpoints left between 0.05 and 0.1 ns took ten minutes of buffering that
+# did not reach 0.1. A margin of 0.03 ns left nothing at sign-off, 0.05 is
+# kept above it.
+export GRT_HOLD_SLACK_MARGIN = 0.05
+
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -84,6 +84,7 @@ if {$::env(GRT_REPAIR_MINUTES) > 0} {
     exclude_record_port
     repair_design -slew_margin 20 -cap_margin 20
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+    set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
     repair_hold_with_scan
 
     global_route -start_incremental
