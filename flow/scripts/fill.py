@@ -39,13 +39,18 @@ GATPOLY     = 5
 # The SRAMs get no fill on any layer over them
 MACRO_PREFIX = "RM_IHPSG13_"
 
-# One front-end tile holds an Activ square and a GatPoly bar beside it. The
+# One front-end tile holds an Activ bar and a GatPoly bar beside it. The
 # rules set no space between the two kinds of fill, only an end cap where
-# GatPoly fill crosses Activ fill, and here it never does.
+# GatPoly fill crosses Activ fill, and here it never does. The core's rows
+# are full of cells and fill cells, so the tiles lie almost only between
+# the core and the pads, and that ring has to lift GatPoly above its
+# global minimum of 15%: with the cells and fill cells at 11.7% of the die,
+# a tile of 34% Activ and 37% GatPoly gives about 17% GatPoly and 38%
+# Activ (minimum 35%).
 FRONT_KEEPOUT = 1.1
 FRONT_PITCH   = (5.0, 4.4)
-FRONT_ACTIV   = (0.0, 0.0, 3.4, 3.4)
-FRONT_GATPOLY = (3.6, 0.0, 4.8, 3.4)
+FRONT_ACTIV   = (0.0, 0.0, 2.2, 3.4)
+FRONT_GATPOLY = (2.4, 0.0, 4.8, 3.4)
 
 TILE = 400.0
 
