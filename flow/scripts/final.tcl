@@ -12,6 +12,24 @@ set tech  [ord::get_db_tech]
 # Every cell added since the grid joins the supply nets
 global_connect
 
+# SPEF writes an inner node of a net as net:node and an instance's pin as
+# instance:pin, so a net that bears the name of an instance loses its inner
+# nodes when the parasitics are read back (STA-1652, pin not found), and
+# its delay is then wrong. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        incr renamed
+    }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 save_stage 6_final.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tca_chip.lef
