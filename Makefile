@@ -185,7 +185,7 @@ $(STAMPS)/5_1_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)
 $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/5_1_1_grt | $(RESULTS)/4_cts.odb
 	$(call run_stage,5_1_1_grt,global_route)
 
-$(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(COMMON) FORCE
+$(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(SCRIPTS)/hold_fix.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
 	$(call run_stage,5_1_2_repair,global_route_repair)

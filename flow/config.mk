@@ -175,6 +175,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # kept above it.
 export GRT_HOLD_SLACK_MARGIN = 0.05
 
+# Delay cell ahead of each hold miss that repair leaves at global route,
+# and its delay in ns at the slow corner into a flop's input, which the
+# pin's setup slack must cover beyond the setup margin
+export HOLD_FIX_CELL       = sg13g2_dlygate4sd1_1
+export HOLD_FIX_CELL_DELAY = 0.5
+
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

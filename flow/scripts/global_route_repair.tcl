@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] open.tcl]
 # first setup repair and load its paths again. In the session that inserted
 # the diodes, repair_timing then stops with EST-0104 (inconsistent parasitics
 # state), so this last round runs in a session of its own on the saved
-# routes. Hold is not repaired again.
+# routes. The hold misses that repair left get a delay cell each.
+source [file join [file dirname [info script]] hold_fix.tcl]
 open_tree_stage 5_1_1_grt.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -22,15 +23,28 @@ report_worst_paths "Worst paths on the final global routes"
 exclude_record_port
 if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
-
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
-
-    repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-    check_placement -verbose
-    global_connect
 }
+
+# The legalization also readies the legalizer for the delay cells, which
+# insert_buffer places beside their pin; without it insert_buffer stops with
+# a floating-point exception in the legalizer. repair_timing -hold left
+# endpoints below the margin (RSZ-0064), among them scan inputs fed straight
+# from a Q with 7 ns of setup slack. The shift paths count, so scan_en and
+# test_mode are released as in the hold repair.
+global_route -start_incremental
+detailed_placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+set delay_cells [repair_hold_leftovers $::env(GRT_HOLD_SLACK_MARGIN) $::env(HOLD_FIX_CELL) \
+                     $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$delay_cells > 0} {
+    detailed_placement
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+
+repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas_final.log
 
 estimate_parasitics -global_routing
