@@ -34,7 +34,7 @@ COMMON  = $(SCRIPTS)/open.tcl $(SDC_FILE)
 # several corners gives the fast model the slow clock-to-output delays
 ABSTRACT_CORNERS = slow typ fast
 
-.PHONY: synth floorplan place cts grt route final gds abstract handoff stage-timing
+.PHONY: synth floorplan place cts grt route eco-timing final gds abstract handoff stage-timing
 .PHONY: place-report picture-routed check-floorplan clean-flow FORCE
 
 synth:     $(RESULTS)/1_2_yosys.v
@@ -43,6 +43,7 @@ place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_2_drt.odb
+eco-timing: $(RESULTS)/5_3_eco.odb
 final:     $(RESULTS)/6_final.odb
 gds:       $(RESULTS)/6_final.gds
 abstract:  $(foreach corner,$(ABSTRACT_CORNERS),$(RESULTS)/tca_chip_$(corner).lib)
@@ -195,14 +196,21 @@ $(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)
 
+# Hold and setup on the extracted routed wires, mended by ECO
+$(STAMPS)/5_3_eco: $(STAMPS)/5_2_drt $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/hold_fix.tcl $(SCRIPTS)/extract.tcl \
+                   $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+	$(call update_stamp,Routing)
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(RESULTS)/5_2_drt.odb
+	$(call run_stage,5_3_eco,timing_eco)
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
-$(STAMPS)/6_1_final: $(STAMPS)/5_2_drt $(SCRIPTS)/final.tcl $(COMMON) FORCE
+$(STAMPS)/6_1_final: $(STAMPS)/5_3_eco $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Finishing)
-$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_3_eco.odb
 	$(call run_stage,6_1_final,final)
 
 # The stock merge streams the DEF with the kit's cells, pads and SRAMs. The

@@ -177,9 +177,16 @@ export GRT_HOLD_SLACK_MARGIN = 0.05
 
 # Delay cell ahead of each hold miss that repair leaves at global route,
 # and its delay in ns at the slow corner into a flop's input, which the
-# pin's setup slack must cover beyond the setup margin
+# pin's setup slack must cover beyond the setup margin, in up to so many
+# rounds
 export HOLD_FIX_CELL       = sg13g2_dlygate4sd1_1
 export HOLD_FIX_CELL_DELAY = 0.5
+export HOLD_FIX_ROUNDS     = 3
+
+# The timing ECO on the routed wires mends hold below this margin with the
+# same delay cells, and setup in rounds within this budget in minutes
+export TIMING_ECO_HOLD_MARGIN    = 0.05
+export TIMING_ECO_REPAIR_MINUTES = 10
 
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -3,8 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
-open_tree_stage 5_2_drt.odb
+open_tree_stage 5_3_eco.odb
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -42,34 +43,7 @@ write_def $::env(RESULTS_DIR)/6_final.def
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's estimates give a via 2 ohms. Extraction takes each cut
-# layer's resistance from the technology LEF instead.
-set lef [open $::env(TECH_LEF)]
-set cut 0
-foreach line [split [read $lef] \n] {
-    if {[regexp {^LAYER (\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)} $line -> ohms]} {
-        [$tech findLayer $layer] setResistance $ohms
-        puts "Cut layer $layer: $ohms ohms"
-    }
-}
-close $lef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-# The kit's extraction rules are nominal. Each corner scales every
-# capacitance by its factor, the spread that sign-off applies to them.
-set scale 1.0
-foreach corner {typ slow fast} {
-    set factor $::env(RC_SCALE_[string toupper $corner])
-    adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
-    set scale $factor
-    write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
-}
+extract_corners 6_final
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted parasitics

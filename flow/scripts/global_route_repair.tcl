@@ -25,22 +25,35 @@ if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
 }
 
-# The legalization also readies the legalizer for the delay cells, which
-# insert_buffer places beside their pin; without it insert_buffer stops with
-# a floating-point exception in the legalizer. repair_timing -hold left
-# endpoints below the margin (RSZ-0064), among them scan inputs fed straight
-# from a Q with 7 ns of setup slack. The shift paths count, so scan_en and
-# test_mode are released as in the hold repair.
-global_route -start_incremental
-detailed_placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-set delay_cells [repair_hold_leftovers $::env(GRT_HOLD_SLACK_MARGIN) $::env(HOLD_FIX_CELL) \
-                     $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$delay_cells > 0} {
+# Legal placement and routes for the setup repair's cells. The legalization
+# also readies the legalizer for the delay cells, which insert_buffer places
+# beside their pin; without it insert_buffer stops with a floating-point
+# exception in the legalizer.
+proc route_changes {} {
+    global_route -start_incremental
     detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+    estimate_parasitics -global_routing
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+route_changes
+
+# repair_timing -hold left endpoints below the margin (RSZ-0064), among them
+# scan inputs fed straight from a Q with 7 ns of setup slack. The shift
+# paths count, so scan_en and test_mode are released as in the hold repair.
+# A delay cell's route changes its neighbours' wires, and the setup
+# repair's cells read other hold once routed, so the rounds repeat on the
+# new routes.
+for {set round 1} {$round <= $::env(HOLD_FIX_ROUNDS)} {incr round} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set delay_cells [repair_hold_leftovers hold_fix $::env(GRT_HOLD_SLACK_MARGIN) $::env(HOLD_FIX_CELL) \
+                         $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    if {$delay_cells == 0} {
+        break
+    }
+    route_changes
+    report_corners "Timing after hold fix round $round"
+}
 
 repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose

@@ -14,6 +14,9 @@
 # estimated parasitics; new cells are placed beside their load pin and
 # legalized by the caller.
 
+# Cells are named by the stage's prefix and numbered across its rounds
+set ::hold_fix_count 0
+
 proc hold_fix_endpoints {margin} {
     set pins {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
@@ -36,7 +39,7 @@ proc hold_fix_setup_slack {pin} {
     return $worst
 }
 
-proc repair_hold_leftovers {margin cell delay setup_margin} {
+proc repair_hold_leftovers {prefix margin cell delay setup_margin} {
     set misses [hold_fix_endpoints $margin]
     set added 0
     foreach miss $misses {
@@ -54,9 +57,10 @@ proc repair_hold_leftovers {margin cell delay setup_margin} {
         }
         lassign [$iterm getAvgXY] -> x y
         incr added
+        set index [incr ::hold_fix_count]
         insert_buffer -buffer_cell $cell -load_pins [list $pin] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name hold_fix_$added -net_name hold_fix_net_$added
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
         puts [format "Hold fix: %s %.3f ns, setup slack %.3f ns: %s" $name $slack $setup $cell]
     }
     puts "Hold fix: [llength $misses] endpoints below $margin ns, $added delay cells"
