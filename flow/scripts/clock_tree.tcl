@@ -26,11 +26,13 @@ proc location {inst} {
     return [list [microns $x] [microns $y]]
 }
 
-# A clock buffer on a net of its own, placed, with its input on a net
+# A clock buffer on a net of its own, placed, with its input on a net. The
+# net does not take the buffer's name, since SPEF cannot tell a net's inner
+# node net:N from an instance's pin inst:N.
 proc clock_buffer {name master x y input} {
     set block  [ord::get_db_block]
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output

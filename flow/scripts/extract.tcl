@@ -7,7 +7,30 @@
 # rules are nominal, so each corner scales every capacitance by its factor,
 # the spread that sign-off applies to them. The SPEF of each corner goes to
 # RESULTS_DIR/<prefix>_<corner>.spef.
+#
+# SPEF writes an inner node of a net as net:node and an instance's pin as
+# instance:pin, so a net that bears the name of an instance loses its inner
+# nodes when the parasitics are read back (STA-1652, pin not found), and
+# its delay is then wrong. Such nets take a suffix first.
+proc rename_nets_apart {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            set new ${name}_net
+            while {[$block findNet $new] ne "NULL"} {
+                append new _
+            }
+            $net rename $new
+            incr renamed
+        }
+    }
+    puts "Nets renamed apart from instances: $renamed"
+}
+
 proc extract_corners {prefix} {
+    rename_nets_apart
     set tech [ord::get_db_tech]
     set lef [open $::env(TECH_LEF)]
     set cut 0

@@ -110,6 +110,52 @@ foreach register $registers {
     dict lappend domains $domain $register
     dict set domain_of [$register getName] $domain
 }
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so the second stage follows it in the chain and the pair is ordered as one
+# register. Left to the order by location, a first stage was followed by a
+# lockup latch (crossings, sign-off run of route-s2).
+set second_of [dict create]
+foreach register $registers {
+    if {![string match *sync_stage1* [$register getName]]} {
+        continue
+    }
+    set net [[$register findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set next [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && $next ne $register && [$next findITerm SCD] ne "NULL"
+            && [dict get $domain_of [$next getName]] eq [dict get $domain_of [$register getName]]} {
+            dict set second_of $register $next
+        }
+    }
+}
+set seconds [dict create]
+dict for {first second} $second_of {
+    dict set seconds $second 1
+}
+dict for {domain members} $domains {
+    dict set domains $domain [lmap register $members {
+        if {[dict exists $seconds $register]} continue
+        set register
+    }]
+}
+puts "Synchronizer pairs kept together: [dict size $second_of]"
+
+# Each first stage takes its second stage after it
+proc with_second_stages {order} {
+    global second_of
+    set result {}
+    foreach register $order {
+        lappend result $register
+        if {[dict exists $second_of $register]} {
+            lappend result [dict get $second_of $register]
+        }
+    }
+    return $result
+}
+
 puts "Scan registers by clock"
 dict for {domain members} $domains {
     puts [format "  %-12s %-4s %6d" {*}$domain [llength $members]]
@@ -124,7 +170,7 @@ foreach port {smp_clk spi_sclk} {
     set members {}
     foreach edge {fall rise} {
         if {[dict exists $domains [list $port $edge]]} {
-            lappend members {*}[serpentine [dict get $domains [list $port $edge]] $band]
+            lappend members {*}[with_second_stages [serpentine [dict get $domains [list $port $edge]] $band]]
         }
     }
     if {[llength $members] > 0} {
@@ -132,7 +178,7 @@ foreach port {smp_clk spi_sclk} {
     }
 }
 if {[dict exists $domains {clk fall}]} {
-    lappend heads [serpentine [dict get $domains {clk fall}] $band]
+    lappend heads [with_second_stages [serpentine [dict get $domains {clk fall}] $band]]
 }
 
 set fill {}
@@ -158,7 +204,7 @@ if {[llength $heads] >= $chain_count} {
 # chain ends up with the same number of registers. A chain runs north
 # through the west half of its strip and back south through the east half,
 # so that it starts and ends near the scan pads on the south side.
-set total [llength $registers]
+set total [expr {[llength $registers] - [dict size $seconds]}]
 set by_x  [lsort -integer -index 1 [lmap register $fill {list $register [lindex [location $register] 0]}]]
 set x_min [lindex $by_x 0 1]
 set x_max [lindex $by_x end 1]
@@ -192,7 +238,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set head [expr {[dict exists $head_of $strip] ? [dict get $head_of $strip] : {}}]
     set size [expr {round(($strip + 1) * $total / double($chain_count))
                     - round($strip * $total / double($chain_count))}]
-    set count [expr {$size - [llength $head]}]
+    set count [expr {$size - [llength [lmap register $head {if {[dict exists $seconds $register]} continue; set register}]]}]
     if {$count < 1} {
         utl::error FLW 405 "Chain $strip has a head of [llength $head] registers, more than its share."
     }
@@ -210,7 +256,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
             lappend east $register
         }
     }
-    set order [concat [serpentine $west $band] [lreverse [serpentine $east $band]]]
+    set order [with_second_stages [concat [serpentine $west $band] [lreverse [serpentine $east $band]]]]
 
     # A synchronizer's first stage never ends a chain: the nearest earlier
     # register that is not one takes its place
