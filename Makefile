@@ -28,7 +28,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 SCRIPTS = flow/scripts
-COMMON  = $(SCRIPTS)/open.tcl $(SDC_FILE)
+COMMON  = $(SCRIPTS)/open.tcl $(SCRIPTS)/set_rc.tcl $(SDC_FILE)
 
 # Timing models are written one corner to a session, because a session with
 # several corners gives the fast model the slow clock-to-output delays
@@ -196,7 +196,10 @@ $(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)
 
-# Hold and setup on the extracted routed wires, mended by ECO
+# Hold and setup on the extracted routed wires, mended by ECO. Not yet in
+# the chain to the final stage: its first try on route-s2's database
+# stopped in the setup repair with RSZ-0074 (no global route tree for a
+# net), and final.tcl reads the detailed route's database.
 $(STAMPS)/5_3_eco: $(STAMPS)/5_2_drt $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/hold_fix.tcl $(SCRIPTS)/extract.tcl \
                    $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
@@ -208,9 +211,9 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(RESULTS)/5_2_drt.odb
 # ----------------------------------------------------------------------------
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
-$(STAMPS)/6_1_final: $(STAMPS)/5_3_eco $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
+$(STAMPS)/6_1_final: $(STAMPS)/5_2_drt $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Finishing)
-$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_3_eco.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
 	$(call run_stage,6_1_final,final)
 
 # The stock merge streams the DEF with the kit's cells, pads and SRAMs. The
@@ -240,6 +243,24 @@ $(STAMPS)/6_3_abstract: $(STAMPS)/6_1_final $(SCRIPTS)/abstract.tcl FORCE
 $(RESULTS)/tca_chip_%.lib: export ABSTRACT_CORNER = $*
 $(RESULTS)/tca_chip_%.lib: $(STAMPS)/6_3_abstract | $(RESULTS)/6_final.odb
 	$(call run_stage,6_3_abstract_$*,abstract)
+
+# ----------------------------------------------------------------------------
+# Wire parasitics of the estimates
+# ----------------------------------------------------------------------------
+
+# Fits the layers' capacitance on the extracted wires of the final database
+# and writes flow/scripts/set_rc.tcl, which every stage reads. RC_RUN names
+# the run in its header. The new file changes every stage's inputs.
+RC_CSV = $(REPORTS)/6_net_rc_typ.csv
+
+.PHONY: correlate-rc
+correlate-rc: final
+	@test -n "$(RC_RUN)" || { echo "correlate-rc: give RC_RUN, the run's name"; exit 1; }
+	cd $(BUILD) && RC_CORNER=typ RC_CSV=$(RC_CSV) FLOW_VARS=$(VARS) $(OPENROAD) $(CURDIR)/$(SCRIPTS)/net_rc.tcl
+	python3 scripts/correlate_rc.py $(RC_CSV) $(RC_RUN) $$(git rev-parse --short HEAD) $(SCRIPTS)/set_rc.tcl \
+	    --scale-slow $$(awk '$$2 == "RC_SCALE_SLOW" {print $$4}' flow/config.mk) \
+	    --scale-fast $$(awk '$$2 == "RC_SCALE_FAST" {print $$4}' flow/config.mk) \
+	    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # ----------------------------------------------------------------------------
 # Stage timing

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_libraries
 read_db $::env(ECO_FROZEN_DB)
 read_sdc $::env(TREE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

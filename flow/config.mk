@@ -37,6 +37,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # flow's own stages read
 export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
 
+# Wire parasitics of the estimates at each corner, fitted on the extracted
+# wires of a routed run (make correlate-rc). The platform's values put
+# Metal5 at 0.086 fF/um, which the extraction of run route-s2 read as 0.19.
+export FLOW_RC_TCL = $(FLOW_DIR)/scripts/set_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -45,14 +50,6 @@ export ABC_AREA                = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 8145
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
-
-# Each unit's reset synchronizer stays a module of its own. Flattened, the
-# synchronizers of one reset are equal registers, and synthesis merged them:
-# lane 0's configuration stage then drove the SPI unit, the time base, the
-# registers and the other lanes across the die (93 unlisted crossings into
-# spi_sclk in the sign-off run of route-s2, and a reset tree of a dozen
-# buffers on the recovery paths)
-export SYNTH_KEEP_MODULES      = tca_reset_sync
 export REMOVE_ABC_BUFFERS      = 1
 export DONT_USE_CELLS         += sg13g2_IOPad*
 export DONT_BUFFER_PORTS       = 1

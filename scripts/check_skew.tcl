@@ -13,8 +13,12 @@ if {![file exists $database]} {
     exit 1
 }
 
+# One corner in the session, under its own name, which the flow's wire
+# parasitics take their values by
+set ::env(CORNERS) $corner
+define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner $corner $lib
 }
 read_db $database
 set block [ord::get_db_block]
@@ -69,7 +73,7 @@ so the tree is not built and its skew is not judged"
 # are removed, so the spread is the tree's own and not on-chip variation.
 set_propagated_clock [all_clocks]
 unset_timing_derate
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_RC_TCL)
 
 set spef_variable SKEW_SPEF_[string toupper $corner]
 if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {

@@ -5,13 +5,16 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
-open_tree_stage 5_3_eco.odb
+open_tree_stage 5_2_drt.odb
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # Every cell added since the grid joins the supply nets
 global_connect
+
+# No net bears an instance's name when the parasitics are written
+rename_nets_apart
 
 save_stage 6_final.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

@@ -9,7 +9,7 @@ read_physical_libraries
 read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_RC_TCL)
 
 # ----------------------------------------------------------------------------
 # Netlist clean-up

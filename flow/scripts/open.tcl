@@ -25,7 +25,7 @@ proc open_stage {odb} {
     read_libraries
     read_db $::env(RESULTS_DIR)/$odb
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_RC_TCL)
 }
 
 # Once the tree is built, the constraints propagate the clocks
@@ -34,7 +34,7 @@ proc open_tree_stage {odb} {
     read_libraries
     read_db $::env(RESULTS_DIR)/$odb
     read_sdc $::env(TREE_SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_RC_TCL)
 }
 
 proc save_stage {odb} {
