@@ -191,7 +191,7 @@ $(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
 	$(call run_stage,5_1_2_repair,global_route_repair)
 
-$(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/route.tcl $(COMMON) FORCE
+$(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 open_tree_stage 5_1_grt.odb
 
@@ -33,10 +34,18 @@ if {![design_is_routed]} {
 }
 report_design_area
 
-# Timing on the routed wires, extracted at the kit's nominal rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_timing_report 5_2_drt
-
+# The database goes out before extraction: extract_parasitics drops the
+# router's minimum-area patches, and the sign-off routing check of run
+# route-s2 then found 27,375 Min_Area markers on Metal2 to Metal4. No net
+# may bear an instance's name in the parasitics written below.
+rename_nets_apart
 save_stage 5_2_drt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_drt.sdc
+
+# Parasitics of the routed wires at each corner, for the timing ECO, and
+# the timing on them
+extract_corners 5_2_drt
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_drt_$corner.spef
+}
+write_timing_report 5_2_drt

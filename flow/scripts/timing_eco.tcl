@@ -19,7 +19,9 @@ open_tree_stage 5_2_drt.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-extract_corners 5_2_drt
+# The detailed route stage wrote the parasitics after saving its database.
+# Extraction here would drop the router's minimum-area patches from the
+# database that this stage saves.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_drt_$corner.spef
 }
@@ -36,7 +38,7 @@ puts [format "Routed: %d endpoints below %.3f ns of hold, setup WNS %.3f ns" \
 
 if {$hold_misses == 0 && $setup_wns >= 0} {
     puts "Timing ECO: nothing to mend"
-    save_stage 5_3_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_3_eco.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
     exit
 }
@@ -122,12 +124,12 @@ if {![design_is_routed]} {
 }
 report_design_area
 
-# Timing of the ECO on freshly extracted wires
+save_stage 5_3_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+
+# Timing of the ECO on freshly extracted wires, after the database is saved
 extract_corners 5_3_eco
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
 }
 report_corners "Timing after the ECO"
-
-save_stage 5_3_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
