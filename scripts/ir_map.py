@@ -39,8 +39,8 @@ def read_nodes(path):
                     return header.index(name)
             return None
 
-        x = column("x", "x_um", "x (um)")
-        y = column("y", "y_um", "y (um)")
+        x = column("x", "x_um", "x (um)", "x location")
+        y = column("y", "y_um", "y (um)", "y location")
         v = column("voltage", "v", "voltage_v", "volts", "voltage (v)")
         if x is None or y is None or v is None:
             raise SystemExit(f"ir_map: {path}: no x, y and voltage columns in {header}")
