@@ -10,19 +10,26 @@ import pya
 # Fill patterns
 # ----------------------------------------------------------------------------
 
-# Layer numbers of the drawing, pin and fill purposes, the keep-out from
-# drawn shapes, and the fill shape with its pitch, all in um. The metal
-# keep-outs are those of the kit's own fill script, wider than the rules'
-# 0.42 um, to keep fill coupling on signal wires small.
+# Layer numbers of the drawing, pin and fill purposes, and the fill passes of
+# each layer: the keep-out from drawn shapes and earlier fill, the fill shape
+# and its pitch, all in um. Metal1 and the top metals keep the kit's own
+# fill script's wide keep-outs. On Metal2 to Metal5 those left Metal2 at
+# 24.2% of the die against the global minimum of 35% (M2.j), and 800 um
+# windows of the core under 25% on Metal2 to Metal5 (MFil.h), in the
+# sign-off run of route-s2: there, large squares fill the open areas and
+# small ones the gaps between wires, 0.6 and 0.5 um from drawn metal (the
+# rules ask 0.42; MFil.a allows up to 4 um, MFil.a1 from 1 um). The
+# extraction reads the database, not the fill, so the timing figures leave
+# fill coupling out.
 METAL_FILL = [
-    # name       layer  keep-out  width  height  pitch_x  pitch_y
-    ("Metal1",       8,      1.5,   2.0,    2.0,     3.2,     3.2),
-    ("Metal2",      10,      1.5,   2.0,    2.0,     3.2,     3.2),
-    ("Metal3",      30,      2.0,   2.0,    2.0,     3.2,     3.2),
-    ("Metal4",      50,      2.0,   2.0,    2.0,     3.2,     3.2),
-    ("Metal5",      67,      2.0,   2.0,    2.0,     3.2,     3.2),
-    ("TopMetal1",  126,      3.0,   5.0,   10.0,     8.1,    13.1),
-    ("TopMetal2",  134,      3.0,   5.0,   10.0,     8.1,    13.1),
+    # name       layer  passes: keep-out, width, height, pitch_x, pitch_y
+    ("Metal1",       8, [(1.5, 2.0, 2.0, 3.2, 3.2)]),
+    ("Metal2",      10, [(0.6, 3.0, 3.0, 3.6, 3.6), (0.5, 1.0, 1.0, 1.5, 1.5)]),
+    ("Metal3",      30, [(0.6, 3.0, 3.0, 3.6, 3.6), (0.5, 1.0, 1.0, 1.5, 1.5)]),
+    ("Metal4",      50, [(0.6, 3.0, 3.0, 3.6, 3.6), (0.5, 1.0, 1.0, 1.5, 1.5)]),
+    ("Metal5",      67, [(0.6, 3.0, 3.0, 3.6, 3.6), (0.5, 1.0, 1.0, 1.5, 1.5)]),
+    ("TopMetal1",  126, [(3.0, 5.0, 10.0, 8.1, 13.1)]),
+    ("TopMetal2",  134, [(3.0, 5.0, 10.0, 8.1, 13.1)]),
 ]
 
 DRAWING     = 0
@@ -145,15 +152,17 @@ def fill(area, cell, shape, pitch_x, pitch_y):
 
 trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
 no_metal = pya.Region(top.begin_shapes_rec(layout.layer(*NOMETFILLER))) + macros
-for name, number, keepout, width, height, pitch_x, pitch_y in METAL_FILL:
-    blocked = drawn(number, [DRAWING, PIN, NOFILL, SLIT])
-    blocked.size(units(keepout))
-    area = inside - blocked - no_metal - trans.sized(units(4.9 if number > 100 else 1.0))
-    shape = (0.0, 0.0, width, height)
-    cell = fill_cell("fill_" + name, [(number, shape)])
-    count = fill(area, cell, shape, pitch_x, pitch_y)
-    print("fill: %-9s %8d shapes of %.1f x %.1f um, %.0f s" %
-          (name, count, width, height, time.time() - started))
+for name, number, passes in METAL_FILL:
+    drawn_metal = drawn(number, [DRAWING, PIN, NOFILL, SLIT])
+    for index, (keepout, width, height, pitch_x, pitch_y) in enumerate(passes):
+        blocked = drawn_metal + pya.Region(top.begin_shapes_rec(layout.layer(number, FILLER)))
+        blocked.size(units(keepout))
+        area = inside - blocked - no_metal - trans.sized(units(4.9 if number > 100 else 1.0))
+        shape = (0.0, 0.0, width, height)
+        cell = fill_cell("fill_%s_%d" % (name, index), [(number, shape)])
+        count = fill(area, cell, shape, pitch_x, pitch_y)
+        print("fill: %-9s %8d shapes of %.1f x %.1f um, %.0f s" %
+              (name, count, width, height, time.time() - started))
 
 # ----------------------------------------------------------------------------
 # Activ and GatPoly fill
