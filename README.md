@@ -9,11 +9,10 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Placed tca_chip, rerun of route-s1 on commit 063f7a7, coloured by unit](doc/images/tca_chip_placed.png)
+![Routed tca_chip, run route-s2 on commit a389687, coloured by unit](doc/images/tca_chip_routed.png)
 
-The picture is the placed design of the rerun of run route-s1 on commit
-063f7a7, with the standard cells coloured by unit and the rows beside the
-spare strap landings left free. Each lane fills the quadrant of its SRAM
+The picture is the routed design of run route-s2 (commit a389687), with the
+standard cells coloured by unit. Each lane fills the quadrant of its SRAM
 pair (north-west, north-east and south-west), the loop engine the south-east
 quadrant, and the data enter at the sample crossing in the west and leave
 through the formatter and its record banks in the east.
@@ -21,67 +20,81 @@ through the formatter and its record banks in the east.
 ## Status
 
 The design is **not signed off**. The RTL is frozen: it has not changed
-since commit 3d48989, and the first full pass (run route-s1) was built from
-it. That pass went from synthesis through the clock tree and global routing
-with setup and hold met on the global routes, but detailed routing stalled
-at 70 Metal2 violations against the keep-outs of the spare strap landings
-and was stopped before it saved a database. So there is still no routed
-database, no GDS, no sign-off verdict and no IR map. The cause is mended at
-the floorplan (commit 063f7a7) and the next pass starts there. Figures below
-name the run and commit that produced them. `runs/` holds the records, and
-every `signoff` miss stands in `signoff/pending` with its figure.
+since commit 3d48989. Run route-s2 is the first pass that reached a routed
+database, a GDS and a sign-off run: detailed routing ended with no
+violation, and `make signoff` ran every check in both modes at the slow,
+typical and fast corners. Timing, crossings, electrical rules, clocks and
+the router's rule check fail; their causes are found and mended on the
+flow side (below), but no pass has yet run through the mended flow. The
+sign-off process was stopped by the machine's out-of-memory killer while
+drc and lvs ran beside other jobs, so drc, lvs, goals and faults are taken
+from a second run of those checks alone (runs/route-s2.rst, section 4.1).
+Figures below name the run and commit that produced them; every `signoff`
+miss stands in `signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
 blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | bench, e187086 | met |
-| Bench length | all runs under 40 s | 42 s under load, 39.3 s on a lighter load (`signoff` notes the excess, which slows gatesim and mutants) | bench, e187086 and 6483c06 | open |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 | bench-v2, 74b4151 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | bench-v2, e918bdc | met |
+| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s2, a389687 | met |
+| Bench length | all runs under 40 s | 42 s (`signoff` notes the excess, which slows gatesim and mutants) | route-s2, a389687 | open |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s2, a389687 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s2, a389687 | met |
+| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s2, a389687 | met |
+| Equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 6 of 6 (compared with scan_en = 0) | route-s2, a389687 | met |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
-| Second review cases S1 to S5 | directed checks | all five pass | bench, 3d48989 | met |
-| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass, refused during a stream and with a channel running (RTL); no final netlist yet | virus-v1, 0f1c3e3 | open |
-| Virus run | every channel tracking and searching, under 40,000 cycles | 16 one-epoch windows, 10,368 cycles, `mp_valid` 888 per mille, 171 records checked; passes on the synthesized netlist | virus-v1, 0f1c3e3 | met |
-| Virus length by Burch's rule | 5% at 95% confidence within 40,000 cycles | not judged: 22.6% of pins annotated by the SAIF windows against 95% (`make check-virus`) | virus-v1, 0f1c3e3 | open |
-| Planned size | 240,000 cells locked | 129,351 cells in the synthesized netlist | route-s1 synthesis | met |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s2, a389687 | met |
+| Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | 16 windows of 648 cycles, 100% of pins annotated, 169.5 mW, rule met from 3 windows (synthesized netlist) | virus-v2, 9512c36 | met on the synthesized netlist |
+| Planned size | 240,000 cells locked | 129,351 cells synthesized; 152,802 placed cells without fill | route-s2 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
-| Core utilization at floorplan | 53%, at most 55% in the fixed outline | 53.07% (`make check-utilization`; 60.13% with scan flops) | route-s1, 063f7a7 | met |
-| Setup after placement | WNS no worse than -0.41 ns with ideal clocks | -0.36 ns | route-s1 | met |
-| Clock tree | fewer buffers and less insertion than route-f1 | 5,367 buffers against 10,470; clk insertion 3.10 to 3.59 ns slow against 3.98 to 4.43 ns | route-s1, 7987421 | met at the tree |
-| Core skew | 0.6 ns | 0.468 ns slow, 0.260 ns fast (`make check-skew` on the tree database, placement wires) | route-s1, 7987421 | met at the tree |
-| Setup and hold after the tree | met | setup +0.118 ns, hold +0.193 ns slow and +0.093 ns fast | route-s1 | met |
-| Global route | no overflow, setup within 0.3 ns before detailed routing | overflow 0, 13.20 m; setup +0.083 ns, hold +0.199 ns slow and +0.043 ns fast | route-s1, 6e12d67 | met |
-| Detailed route | no violation | stalled at 70 Metal2 violations (pin access against spare via keep-outs), stopped in pass 7 | route-s1, 6e12d67 | open |
-| Setup and hold, both modes, all corners, routed | met | not run (no routed database) | none | open |
-| Scan | four balanced chains on the south pads | every chain shifts its traced length bit for bit (`make check-scan`, placed database) | 443aa0a database | met at placement |
-| No unknown control output after reset | four-state simulation | none unknown in 20 us (`make check-xprop`, synthesized netlist) | route-s1 netlist | met |
-| Port budgets | sample 2 to 10 ns, record port 7 ns, SPI 20/22 ns | constrained (`signoff --early`); not timed on a routed database | none | open |
-| Static IR, tracking run | 2% (24 mV) per rail | not run; `[power]` set to the tracking run's window at the typical corner | none | open |
-| Power-virus IR ECO | 2% at 1.25 times virus power | ECO stage written and tried on a database without wiring; not run | eco-t1, fbb1e21 | open |
-| Seal ring, fill, DRC, LVS, antennas | clean | not run on a routed design; the strict antenna check rejects its bad input | none | open |
-| Gatesim | every run from three random starts and all ones, synthesized and final netlists | synthesized netlist: all runs passed on the bench one step before ea9ba7d; not run on the current bench; no final netlist | gatesim, ea9ba7d | open |
+| Core utilization at floorplan | 53%, at most 55% | 53.07% (`make check-utilization`) | route-s2, a389687 | met |
+| Global route | no overflow | overflow 0, 13.11 m | route-s2, 9512c36 | met |
+| Detailed route | no violation | 0 after pass 5, and 0 after the antenna round (router's own count) | route-s2, 9512c36 | met in the router |
+| Router rule check on the database | no marker | 27,375 Min_Area (patches dropped by extraction before the save), 15 Metal2 spacing; 40 ports above Metal5 (the bond pads) | route-s2, a389687 | open |
+| Setup, func, slow | WNS >= 0 | -3.816 ns, 596 endpoints (wire capacitance underestimated by the flow's estimates) | route-s2, a389687 | open |
+| Hold, func and shift | >= 0 at every corner | func fast -0.204 ns (519), shift slow -2.122 ns (263), shift fast -0.972 ns (784) | route-s2, a389687 | open |
+| Recovery and removal | >= 0 | -0.150 ns slow (5), -0.061 ns fast (1), on a merged reset synchronizer | route-s2, a389687 | open |
+| Core skew | 0.6 ns | 1.590 ns slow, 0.706 ns fast (`make check-skew` on the routed parasitics) | route-s2, a389687 | open |
+| Record port skew | 0.5 ns around the mean | 0.624 ns | route-s2, a389687 | open |
+| Slew, capacitance | Liberty's limits | 135 pins over slew, 37 over capacitance (slow); `spi_miso` pad 10.25 pF against its tables' 10 pF | route-s2, a389687 | open |
+| Crossings | every crossing listed, with its structure | 3 items fail: merged reset synchronizers, a synchronizer's first stage ahead of a lockup latch | route-s2, a389687 | open |
+| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.27 mV (0.856%), VSS 8.64 mV (0.720%); map below | route-s2, a389687 | met |
+| Power, tracking run | reported | 193.07 mW at the typical corner, clock tree 26.4% | route-s2, a389687 | reported |
+| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,004 to 6,005 registers) | route-s2, a389687 | met |
+| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s2, a389687 | met |
+| Density and fill | the kit's density rules | Activ 38.0%, GatPoly 16.6% met; Metal2 24.2% against 35%, and 81 windows of 800 um under 25% on Metal2 to Metal5; with the two-pass metal fill of 444a438 an own count reads Metal2 35.3% and the least Metal2 and Metal3 windows 18.7% and 22.2% (not yet run through the deck) | route-s2, a389687 | open |
+| DRC, LVS, antennas | clean | `antenna` passed; of the DRC deck, density fails as above, two parts were clean and four had not finished; LVS had not finished (runs/route-s2.rst, section 4.1) | route-s2, a389687 | open |
+| Power-virus IR ECO | 2% at 1.25 times virus power | ECO stage written, tried only on a database without wiring | eco-t1, fbb1e21 | open |
+| `make signoff` in five hours | under about five hours | not met: detailed routing alone took 2 h 3 min at ten threads | route-s2 | open |
+
+![Static IR of the tracking run, VDD left and VSS right, 0 to 10.27 mV from blue to red (run route-s2)](doc/images/tca_chip_ir_tracking.png)
+
+The map is the static drop on the tracking run before any ECO (run
+route-s2, commit a389687), drawn by `scripts/ir_map.py` from the sign-off
+IR check's node voltages.
 
 Closed: the pinout, clocks, modes and memories; the specification and its
-review table; the bit-exact reference model; the constraints by mode
-(`signoff --early` passes sdc, constrained and exceptions); the floorplan
-check; the locked planned size; the fixed outline; the tester's shift
-timing, with the `scan_in` hold mended by the flow; the RTL freeze; the
-bench with the mutant and coverage bars (run bench-v2); the virus run and
-the BIST result per macro on RTL (run virus-v1); a clock tree of half the
-buffers with skew inside 0.6 ns (runs cts-t1 and route-s1); setup and hold
-on the global routes (run route-s1); content stamps that hash each stage's
-own settings by relative path.
+review table; the bit-exact reference model; the constraints by mode; the
+floorplan check; the fixed outline; the tester's shift timing; the RTL
+freeze; the bench with its mutant, coverage and gatesim bars; the virus run
+with Burch's rule on the synthesized netlist (run virus-v2); detailed
+routing with no violation; the GDS with seal ring and fill; static IR of
+the tracking run; the checks that `signoff` passed in run route-s2 (lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+placement, macros, grid, antenna, power, ir, parasitics, corners, sdc,
+constrained, exceptions).
 
-Open: detailed routing, fill, seal ring, GDS and views, which wait for a
-pass from the floorplan with the landing blockages; the full sign-off run in
-both modes, the IR maps before and after the power ECO, and the ECO itself;
-gatesim on the current bench and on a final netlist; Burch's rule on the
-virus run; the bench length, which is at its 40 s bound; `make signoff`
-from a clean checkout within five hours, which the measured stages
-already exceed (runs/route-s1.rst, section 5).
+Open: setup, hold, recovery and removal; skew and the record port's skew;
+slew and capacitance; crossings; the router's rule check; metal density;
+drc and lvs as section 4.1 of runs/route-s2.rst gives them; the power-virus
+IR ECO and the views; `make signoff` within five hours. The fixes found in
+run route-s2 (wire capacitances fitted on its extraction, delay cells on
+the hold misses that repair leaves, the database saved before extraction,
+clock nets named apart from their buffers, synchronizer stages kept
+together in the chains, denser metal fill) are in the flow but have not run
+from synthesis; the merged reset synchronizers are not mended yet.
 
 ## Layout of the repository
 
@@ -134,6 +147,11 @@ layer). `make eco` builds the power-virus ECO from the frozen database and
 netlist with one SAIF file per epoch window, the power of each window in
 OpenSTA, Burch's rule on them and the SRAM accesses per macro. The virus run
 is not in the sign-off bench's list, which it would take past 40 s, and is
-the power workload of the power-virus ECO. `make signoff`, `make eco` and
-`make views` have not yet run to their end, since no routed database exists.
-The own checks run outside CI.
+the power workload of the power-virus ECO. `make correlate-rc RC_RUN=name`
+fits the layers' wire capacitance on a routed build's extraction and
+writes `flow/scripts/set_rc.tcl`, which every stage reads (generated from
+run route-s2). `make eco-timing` mends hold and setup on the routed wires
+by ECO; it is outside the chain to the final stage, since its first try
+stopped in setup repair. `make signoff` ran once (run route-s2); `make eco`
+and `make views` have not yet run to their end. The own checks run outside
+CI.
