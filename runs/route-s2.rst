@@ -298,6 +298,28 @@ registers' share is also clock, the internal energy of their clock pins.
 The SRAM figure rests on the SRAMs' typical-only Liberty and is an
 estimate.
 
+4.10 Clock figures
+------------------
+
+The tree of this pass holds 5,315 cells: 4 trunk buffers, 1,709 in the
+gated subtrees, 2,967 from the tree builder, 2 fanout splits, 629 balance
+buffers and 4 on the record port branch. Register arrivals on the
+extracted wires of the final stage (slow corner, after the renaming):
+
+=========  =========  =========================  =========================
+Clock      Registers  Slow corner (ns)           Fast corner (ns)
+=========  =========  =========================  =========================
+clk        23,702     3.091 to 4.610, median     1.153 to 1.858
+                      3.554                      (check-skew, 23,728 sinks)
+smp_clk    214        1.117 to 1.582             not reported
+spi_sclk   92         1.717 to 1.729             not reported
+=========  =========  =========================  =========================
+
+On placement wires at the tree stage clk read 3.02 to 3.51 ns. check-skew
+on the routed parasitics gives 1.590 ns of spread at the slow corner
+(2.801 ns at ``mp_epoch`` to 4.391 ns at ``g_lane[1].u_lane/rc_prev``) and
+0.706 ns at the fast one, against 0.6 ns.
+
 5 Stage times
 =============
 
