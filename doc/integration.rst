@@ -55,8 +55,10 @@ The core supply of 1.2 V enters on six VDD and six VSS pads, with at least one
 of each per side, into a core ring on TopMetal1 and TopMetal2. The pad ring is
 supplied on eight IOVDD and eight IOVSS pads. The supply pads and their
 currents are listed below. Currents come from the sign-off power analysis of
-the two power runs of the specification, section 11.4, which has not been run
-yet.
+the two power runs of the specification, section 11.4. The tracking run's
+figure is that of the routed database of run route-s2, before timing
+closure, and the SRAMs' part rests on their typical-only Liberty, so it is
+an estimate; the virus run has not been analysed on a routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +72,12 @@ yet.
    * - VDD
      - 6
      - 1.2 V
-     - not yet measured
+     - 143 mA (171.2 mW of core cells and SRAMs, typical corner)
      - not yet measured
    * - VSS
      - 6
      - 0 V
-     - not yet measured
+     - 143 mA
      - not yet measured
    * - IOVDD
      - 8
@@ -359,16 +361,16 @@ figures are listed below.
      - Limit
      - Drop
      - Worst place
-   * - tracking, frozen
+   * - tracking, route-s2 (before closure)
      - VDD
      - 24 mV
-     - not yet measured
-     - not yet measured
-   * - tracking, frozen
+     - 10.27 mV (0.856%)
+     - (1435.7, 381.8) um
+   * - tracking, route-s2 (before closure)
      - VSS
      - 24 mV
-     - not yet measured
-     - not yet measured
+     - 8.64 mV (0.720%)
+     - (1170.7, 2237.8) um
    * - virus, ECO
      - VDD
      - 19.2 mV
@@ -379,6 +381,10 @@ figures are listed below.
      - 19.2 mV
      - not yet measured
      - not yet measured
+
+The tracking figures come from the sign-off IR check of run route-s2
+(commit a389687), on its routed database before timing closure, fed at the
+six pads of each rail; their map is ``doc/images/tca_chip_ir_tracking.png``.
 
 12 Known limitations
 ====================
