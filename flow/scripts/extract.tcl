@@ -11,7 +11,8 @@
 # SPEF writes an inner node of a net as net:node and an instance's pin as
 # instance:pin, so a net that bears the name of an instance loses its inner
 # nodes when the parasitics are read back (STA-1652, pin not found), and
-# its delay is then wrong. Such nets take a suffix first.
+# its delay is then wrong. Such nets take a suffix, before the stage saves
+# its database, so that the saved names and the SPEF's agree.
 proc rename_nets_apart {} {
     set block [ord::get_db_block]
     set renamed 0
@@ -30,7 +31,6 @@ proc rename_nets_apart {} {
 }
 
 proc extract_corners {prefix} {
-    rename_nets_apart
     set tech [ord::get_db_tech]
     set lef [open $::env(TECH_LEF)]
     set cut 0
