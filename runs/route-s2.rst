@@ -90,6 +90,30 @@ itself no longer gives the names (branch, section 6).
 The GDS stage (291 s) merged the layout, added the seal ring and filled
 it: 175,814 to 403,481 metal squares per layer, 58,015 front-end tiles.
 
+Two fill experiments preceded and followed it. Before, the finishing
+stages ran on route-s1's global-route database with its fill cells (no
+detailed routes), and the kit's density deck read GatPoly at 14.4% of the
+die against 15% with the old front-end tile; the tile of commit 231d2ac
+(GatPoly bar 2.4 um, Activ bar 2.2 um) read 17.2% GatPoly and 38.4% Activ
+by an own area count on the same trial, and the sign-off deck read 16.60%
+and 38.04% on this run's GDS. After, the two-pass metal fill of commit
+444a438 was applied to this run's sealed GDS and counted the same way
+(all shapes flat, 800 um windows at a 400 um step):
+
+=========  ===============  ===============  ================  ================
+Layer      Global before    Global after     Least window      Least window
+                                             before            after
+=========  ===============  ===============  ================  ================
+Metal2     24.65%           35.34%           12.61%            18.67%
+Metal3     not counted      45.34%           not counted       22.15%
+Metal4     not counted      49.82%           not counted       25.59%
+Metal5     not counted      54.33%           not counted       26.56%
+=========  ===============  ===============  ================  ================
+
+The own count read Metal2 0.45 points above the deck (24.65% against
+24.20%). The least Metal2 windows lie in the core, (1200, 800) to (2000,
+1600) um and its neighbours; the largest window is 64.88% (limit 75%).
+
 4 Sign-off
 ==========
 
