@@ -96,10 +96,20 @@ $(VARS): $(STAMPS)/vars
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Reset synchronizers that share a clock and a reset are equal registers,
+# which flat synthesis merges into one (crossings, sign-off run of route-s2).
+# Each stays a module of its own, named as elaboration names each instance.
+# The list goes to synthesis alone: the flow's variable file for the later
+# stages would read its dollar signs and brackets as Tcl.
+RESET_SYNCS = u_rst_chip u_rst_core u_rst_fifo u_rst_smp u_rst_timebase u_rst_spi \
+              u_rst_regs u_rst_engine u_rst_formatter u_rst_formatter_cfg \
+              $(foreach l,0 1 2,g_lane[$(l)].u_rst_lane g_lane[$(l)].u_rst_lane_cfg)
+SYNTH_KEEP  = $(foreach s,$(RESET_SYNCS),tca_reset_sync$$$$tca_chip.u_core.$(s))
+
 # Synthesis reads only the design, library and synthesis settings
 $(STAMPS)/1_synth: $(VERILOG_FILES) flow/config.mk FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)); \
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)); echo '$(SYNTH_KEEP)'; \
 	   $(foreach title,Design Libraries Synthesis,$(call config_section,$(title)) | sha256sum;) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -107,7 +117,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/1_synth | $(VARS)
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
 	$(ORFS) clean_synth > /dev/null; \
-	$(ORFS) do-yosys-canonicalize do-yosys; \
+	$(ORFS) do-yosys-canonicalize do-yosys SYNTH_KEEP_MODULES='$(SYNTH_KEEP)'; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt
 
 # ----------------------------------------------------------------------------
