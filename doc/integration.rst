@@ -227,6 +227,9 @@ The timing at the pins is listed below.
      - the next rising edge of ``spi_sclk``
    * - ``spi_miso`` while ``spi_cs_n`` is high
      - high impedance
+   * - load on ``spi_miso`` (board and host)
+     - 9.7 pF at most, since the tri-state pad's delay tables end at 10 pF
+       with its own 0.25 pF
 
 6 Channel hand-over
 ===================
