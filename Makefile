@@ -196,10 +196,12 @@ $(STAMPS)/5_1_1_grt: $(STAMPS)/4_2_repair $(SCRIPTS)/global_route.tcl $(SCRIPTS)
 $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/5_1_1_grt | $(RESULTS)/4_cts.odb
 	$(call run_stage,5_1_1_grt,global_route)
 
-$(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(SCRIPTS)/hold_fix.tcl $(COMMON) FORCE
+$(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(SCRIPTS)/hold_fix.tcl \
+                        $(SCRIPTS)/shift_hold_fix.tcl flow/sdc/shift.sdc $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
 	$(call run_stage,5_1_2_repair,global_route_repair)
+	$(call run_stage,5_1_3_shift_hold,shift_hold_fix)
 
 $(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)

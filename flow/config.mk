@@ -188,6 +188,9 @@ export HOLD_FIX_CELL       = sg13g2_dlygate4sd1_1
 export HOLD_FIX_CELL_DELAY = 0.5
 export HOLD_FIX_ROUNDS     = 3
 
+# Shift mode's constraints, for the scan paths' hold at global route
+export SHIFT_SDC_FILE = $(FLOW_DIR)/sdc/shift.sdc
+
 # The timing ECO on the routed wires mends hold below this margin with the
 # same delay cells, and setup in rounds within this budget in minutes
 export TIMING_ECO_HOLD_MARGIN    = 0.05

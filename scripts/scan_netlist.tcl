@@ -162,6 +162,43 @@ if {$chained != $scan_registers} {
     puts "FAIL  chains         $chained of $scan_registers scan registers are on a chain"
     incr failures
 }
+
+# Every scan register's SCE must be on scan_en, through buffers only, so that
+# shift selects its scan input; shift mode's constraints rely on it
+set scan_en_pin [pad_pin $block scan_en p2c]
+set enabled [dict create]
+if {$scan_en_pin ne "NULL" && [$scan_en_pin getNet] ne "NULL"} {
+    set nets [list [$scan_en_pin getNet]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set next_nets {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {$pin eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+                    dict set enabled [$inst getName] 1
+                } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                    set output [$inst findITerm X]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next_nets [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+}
+if {[dict size $enabled] != $scan_registers} {
+    puts "FAIL  scan enable    [dict size $enabled] of $scan_registers scan registers have SCE on scan_en"
+    incr failures
+} else {
+    puts "  [dict size $enabled] of $scan_registers scan registers have SCE on scan_en"
+}
 if {$failures > 0} {
     exit 1
 }

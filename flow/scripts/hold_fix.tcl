@@ -39,12 +39,18 @@ proc hold_fix_setup_slack {pin} {
     return $worst
 }
 
-proc repair_hold_leftovers {prefix margin cell delay setup_margin} {
+# accept, when given, is a command that takes an endpoint pin and returns
+# whether the stage may delay it
+proc repair_hold_leftovers {prefix margin cell delay setup_margin {accept ""}} {
     set misses [hold_fix_endpoints $margin]
     set added 0
     foreach miss $misses {
         lassign $miss pin slack
         set name  [get_full_name $pin]
+        if {$accept ne "" && ![{*}$accept $pin]} {
+            puts [format "Hold fix: %s %.3f ns, left to the other mode's repair" $name $slack]
+            continue
+        }
         set setup [hold_fix_setup_slack $pin]
         if {$setup < $setup_margin + $delay} {
             puts [format "Hold fix: %s %.3f ns, setup slack %.3f ns too short" $name $slack $setup]

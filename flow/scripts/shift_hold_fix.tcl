@@ -1,0 +1,65 @@
+# ============================================================================
+# shift_hold_fix.tcl: hold of the scan paths in shift mode, at global route
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+# The stages time func mode, where the three clocks are asynchronous and
+# the paths between them keep no hold check. In shift the tester's one
+# clock puts them in phase, so a chain that passes from one clock's
+# registers to another's, or starts from scan_in on a register of smp_clk
+# or spi_sclk, has hold checks that only shift mode shows (scan_in[3] into
+# the sample FIFO at -0.269 ns, fast corner, run route-s2). This session
+# times shift mode alone at the fast corner, where hold binds, and puts a
+# delay cell ahead of each scan input or lockup latch input that misses.
+# Other endpoints are func mode's too and are left to its repair.
+source [file join [file dirname [info script]] hold_fix.tcl]
+set ::env(CORNERS)       fast
+set ::env(TREE_SDC_FILE) $::env(SHIFT_SDC_FILE)
+open_tree_stage 5_1_grt.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+if {![grt::have_routes]} {
+    utl::error FLW 631 "5_1_grt.odb holds no global routes."
+}
+estimate_parasitics -global_routing
+report_corners "Shift mode on the final global routes"
+
+# A scan input, or the input of a lockup latch, which carries the chain
+proc scan_path_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return 0
+    }
+    set name   [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {$name eq "SCD" || ($name eq "D" && [string match sg13g2_dll* $master])}]
+}
+
+proc route_changes {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_shift.rpt
+    estimate_parasitics -global_routing
+}
+
+# The legalizer is readied before insert_buffer places its first cell, or
+# insert_buffer stops with a floating-point exception in it
+route_changes
+
+# A shift path has 50 ns of period, so the setup check of the pin, in this
+# mode, is only a guard
+for {set round 1} {$round <= $::env(HOLD_FIX_ROUNDS)} {incr round} {
+    set delay_cells [repair_hold_leftovers shift_hold_fix $::env(GRT_HOLD_SLACK_MARGIN) $::env(HOLD_FIX_CELL) \
+                         $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN) scan_path_pin]
+    if {$delay_cells == 0} {
+        break
+    }
+    route_changes
+    report_corners "Shift mode after hold fix round $round"
+}
+
+check_placement -verbose
+global_connect
+write_guides $::env(RESULTS_DIR)/route.guide
+save_stage 5_1_grt.odb
