@@ -1,5 +1,6 @@
 # ============================================================================
-# check_reserved.tcl: no signal shape inside a reserved strap position
+# check_reserved.tcl: no signal shape inside a reserved strap position, and
+# none above Metal5
 # ============================================================================
 
 set database $::env(RESERVED_DB)
@@ -62,6 +63,11 @@ proc overlaps {reserved bin_height layer x1 y1 x2 y2} {
     return ""
 }
 
+# Signals are routed on Metal1 to Metal5 only. The chip's ports lie on its
+# bond pads' TopMetal2, which are the kit's pad cells and carry no wire.
+set signal_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+set above         0
+set printed_above 0
 set shapes  0
 set paths      [odb::dbWirePathItr]
 set path       [odb::dbWirePath]
@@ -102,6 +108,12 @@ foreach net [$block getNets] {
     }
     foreach box $boxes {
         incr shapes
+        if {[lindex $box 0] ni $signal_layers} {
+            incr above
+            if {[incr printed_above] <= 20} {
+                puts [format "  %-40s %-9s above Metal5" [$net getName] [lindex $box 0]]
+            }
+        }
         set rect [overlaps $reserved $bin_height {*}$box]
         if {$rect eq ""} {
             continue
@@ -124,8 +136,12 @@ if {$shapes == 0} {
     puts "FAIL  check-reserved  $database has no signal wiring, so it is not a routed database"
     exit 1
 }
+if {$above > 0} {
+    puts "FAIL  check-reserved  $above signal shapes above Metal5 ($nets nets, $shapes shapes)"
+    exit 1
+}
 if {$inside > 0} {
     puts "FAIL  check-reserved  $inside signal shapes inside $positions reserved positions ($nets nets, $shapes shapes)"
     exit 1
 }
-puts "PASS  check-reserved  no signal shape inside $positions reserved positions ($nets nets, $shapes shapes)"
+puts "PASS  check-reserved  no signal shape inside $positions reserved positions or above Metal5 ($nets nets, $shapes shapes)"
