@@ -197,7 +197,7 @@ $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/5_1_1_grt | $(RESULTS)/4_cts.odb
 	$(call run_stage,5_1_1_grt,global_route)
 
 $(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(SCRIPTS)/hold_fix.tcl \
-                        $(SCRIPTS)/shift_hold_fix.tcl flow/sdc/shift.sdc $(COMMON) FORCE
+                        $(SCRIPTS)/record_balance.tcl $(SCRIPTS)/shift_hold_fix.tcl flow/sdc/shift.sdc $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
 	$(call run_stage,5_1_2_repair,global_route_repair)
@@ -233,6 +233,10 @@ $(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
 # script wants PDK and KLAYOUT_PATH set.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
+# The fill runs in vertical stripes of the die, in parallel. Their count is
+# fixed, so that the fill does not depend on the machine.
+FILL_PARTS = 8
+
 $(STAMPS)/6_2_gds: $(STAMPS)/6_1_final $(SCRIPTS)/fill.py FORCE
 	$(call update_stamp,Finishing)
 $(RESULTS)/6_final.gds: $(STAMPS)/6_2_gds | $(RESULTS)/6_final.def
@@ -243,7 +247,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_2_gds | $(RESULTS)/6_final.def
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_1_sealed.gds \
 	    -rd width=$$die -rd height=$$die >> $(LOGS)/6_2_gds.log 2>&1; \
+	seq 0 $$(( $(FILL_PARTS) - 1 )) | xargs -P $(NUM_CORES) -I {} \
+	    klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
+	    -rd part={} -rd parts=$(FILL_PARTS) -rd output=$(RESULTS)/6_1_fill_{}.gds -rd log=$(LOGS)/6_2_fill_{}.log \
+	    || { tail -n 20 $(LOGS)/6_2_fill_*.log; exit 1; }; \
+	cat $$(seq -f '$(LOGS)/6_2_fill_%g.log' 0 $$(( $(FILL_PARTS) - 1 ))) >> $(LOGS)/6_2_gds.log; \
 	klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
+	    -rd parts_list="$$(seq -f '$(RESULTS)/6_1_fill_%g.gds' 0 $$(( $(FILL_PARTS) - 1 )) | tr '\n' ' ')" \
 	    -rd output=$@ 2>&1 | tee -a $(LOGS)/6_2_gds.log; \
 	echo "6_2_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt
 

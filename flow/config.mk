@@ -188,6 +188,10 @@ export HOLD_FIX_CELL       = sg13g2_dlygate4sd1_1
 export HOLD_FIX_CELL_DELAY = 0.5
 export HOLD_FIX_ROUNDS     = 3
 
+# Delay of one clock balance buffer at the slow corner, as the tree stage
+# measures it, for the record port's balance on the global routes
+export RECORD_BALANCE_STEP = 0.096
+
 # Shift mode's constraints, for the scan paths' hold at global route
 export SHIFT_SDC_FILE = $(FLOW_DIR)/sdc/shift.sdc
 

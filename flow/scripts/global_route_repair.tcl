@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] open.tcl]
 # state), so this last round runs in a session of its own on the saved
 # routes. The hold misses that repair left get a delay cell each.
 source [file join [file dirname [info script]] hold_fix.tcl]
+source [file join [file dirname [info script]] record_balance.tcl]
 open_tree_stage 5_1_1_grt.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -35,7 +36,9 @@ proc route_changes {} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
     estimate_parasitics -global_routing
 }
+record_port_balance $::env(RECORD_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE)
 route_changes
+record_port_balance $::env(RECORD_BALANCE_STEP) 1e9
 
 # repair_timing -hold left endpoints below the margin (RSZ-0064), among them
 # scan inputs fed straight from a Q with 7 ns of setup slack. The shift
