@@ -21,6 +21,15 @@ estimate_parasitics -global_routing
 report_corners "Timing on the final global routes"
 report_worst_paths "Worst paths on the final global routes"
 
+# The incremental route after the first repair can detour a new net through
+# crowded lane logic: in the first pass with fitted wire capacitance a
+# 265 um net took 1.6 mm of guides, 346 fF on an o21ai_1 with 5.1 ns of
+# slew, and setup repair stopped at -1.84 ns on it. Slew and capacitance
+# are mended on the final routes before setup.
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -global_routing
+report_corners "Timing after design repair on the final global routes"
+
 exclude_record_port
 if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
@@ -36,9 +45,11 @@ proc route_changes {} {
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
     estimate_parasitics -global_routing
 }
-record_port_balance $::env(RECORD_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE)
 route_changes
-record_port_balance $::env(RECORD_BALANCE_STEP) 1e9
+if {[record_port_balance $::env(RECORD_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE)] > 0} {
+    route_changes
+    record_port_balance $::env(RECORD_BALANCE_STEP) 1e9
+}
 
 # repair_timing -hold left endpoints below the margin (RSZ-0064), among them
 # scan inputs fed straight from a Q with 7 ns of setup slack. The shift

@@ -12,7 +12,8 @@
 # balance buffers ahead of its buffer until its mean meets the mean of the
 # rising-edge clk registers. Halves that arrive late are reported only.
 #
-# The caller has loaded the routes' parasitics; the new buffers are placed
+# The caller has loaded the routes' parasitics and legalized the placement
+# once in the session, which insert_buffer needs; the new buffers are placed
 # beside the half's buffer and legalized and routed by the caller.
 
 proc record_balance_mean {pins offset} {
@@ -50,7 +51,7 @@ proc record_balance_sinks {half} {
 
 proc record_port_balance {step tolerance} {
     set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-    set core [record_balance_mean [all_registers -clock clk -rise_clock -clock_pins] 0.0]
+    set core [record_balance_mean [all_registers -rise_clock [get_clocks clk] -clock_pins] 0.0]
     set added 0
     foreach half {record_port_north record_port_south} {
         set sinks [record_balance_sinks $half]
@@ -64,18 +65,10 @@ proc record_port_balance {step tolerance} {
         set input [[[ord::get_db_block] findInst $half] findITerm A]
         lassign [$input getAvgXY] -> x y
         for {set i 0} {$i < $count} {incr i} {
-            set name  record_balance_[incr ::record_balance_index]
-            set inst  [odb::dbInst_create [ord::get_db_block] \
-                           [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)] $name]
-            set net   [$input getNet]
-            set out   [odb::dbNet_create [ord::get_db_block] ${name}_net]
-            $out setSigType CLOCK
-            $input disconnect
-            [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $out
-            $input connect $out
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
+            set index [incr ::record_balance_index]
+            insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins [get_pins $half/A] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name record_balance_$index -net_name record_balance_net_$index
         }
         incr added $count
         puts [format "Record port %s: %d balance buffers of %.3f ns ahead" $half $count $step]
