@@ -228,8 +228,9 @@ The timing at the pins is listed below.
    * - ``spi_miso`` while ``spi_cs_n`` is high
      - high impedance
    * - load on ``spi_miso`` (board and host)
-     - 9.7 pF at most, since the tri-state pad's delay tables end at 10 pF
-       with its own 0.25 pF
+     - 10 pF; the kit characterizes its tri-state pads to 10 pF at the pad
+       pin, which adds 0.25 pF of its own, so at the full load the pad's
+       delay is extrapolated slightly beyond its tables
 
 6 Channel hand-over
 ===================

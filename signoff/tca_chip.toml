@@ -48,7 +48,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name   = ["u_pad_mp_clk/pad", "u_pad_mp_data*/pad", "u_pad_mp_valid/pad", "u_pad_mp_epoch/pad",
           "u_pad_scan_out*/pad", "u_pad_spi_miso/pad"]
-reason = "board load of 10 pF (9.7 pF on spi_miso) on an output pad whose Liberty limit is about 2 pF and whose tables reach 15 pF (10 pF for the tri-state pad of spi_miso)"
+reason = "board load of 10 pF on an output pad whose Liberty limit is about 2 pF and whose tables reach 15 pF (10 pF, the pad pin included, for the tri-state pad of spi_miso)"
 
 # Coverage points that no input reaches
 [[coverage.exclude]]

@@ -41,11 +41,6 @@ set_timing_derate -late  1.05
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load         10.0                          [all_outputs]
-# spi_miso's tri-state pad has delay tables to 10 pF at its pad pin, which
-# itself adds 0.25 pF, and the specification states no load for SPI. Its
-# board load is stated as 9.7 pF, so that the pad works inside its
-# characterization; the integration notes give the host the same limit.
-set_load         9.7                           [get_ports spi_miso]
 
 set_max_fanout 8 [current_design]
 

@@ -43,11 +43,6 @@ set_timing_derate -late  1.05
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load         10.0                          [all_outputs]
-# spi_miso's tri-state pad has delay tables to 10 pF at its pad pin, which
-# itself adds 0.25 pF, and the specification states no load for SPI. Its
-# board load is stated as 9.7 pF, so that the pad works inside its
-# characterization; the integration notes give the host the same limit.
-set_load         9.7                           [get_ports spi_miso]
 
 set_max_fanout 8 [current_design]
 
@@ -62,20 +57,12 @@ set tester_outputs [get_ports {scan_out* mp_clk mp_data* mp_valid mp_epoch}]
 set_output_delay -clock clk -max 10.0 $tester_outputs
 set_output_delay -clock clk -min 0.0  $tester_outputs
 
-# The sample inputs reach only the D inputs of the sample FIFO's scan
-# registers, which shift does not capture. They keep the specification's
-# sample budget (2 ns to 10 ns after the edge) as in func mode; with 0 ns
-# they read 192 hold misses that no shift captures (run route-s2).
 set sample_inputs [get_ports {smp_a_i* smp_a_q* smp_b_i* smp_b_q*}]
 set_input_delay -clock smp_clk -max 10.0 $sample_inputs
-set_input_delay -clock smp_clk -min 2.0  $sample_inputs
+set_input_delay -clock smp_clk -min 0.0  $sample_inputs
 
-# spi_mosi reaches only the D input of the SPI shift register, which shift
-# does not capture. It keeps the specification's SPI timing, from the
-# falling edge as in func mode; from the rising edge it read 4 hold misses
-# that no shift captures (run route-s2).
-set_input_delay  -clock spi_sclk -clock_fall -max 20.0 [get_ports spi_mosi]
-set_input_delay  -clock spi_sclk -clock_fall -min 0.0  [get_ports spi_mosi]
+set_input_delay  -clock spi_sclk -max 10.0 [get_ports spi_mosi]
+set_input_delay  -clock spi_sclk -min 0.0  [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 
