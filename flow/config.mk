@@ -192,8 +192,14 @@ export HOLD_FIX_ROUNDS     = 3
 # measures it, for the record port's balance on the global routes
 export RECORD_BALANCE_STEP = 0.096
 
-# Shift mode's constraints, for the scan paths' hold at global route
-export SHIFT_SDC_FILE = $(FLOW_DIR)/sdc/shift.sdc
+# Shift mode's constraints, for the scan paths' hold at global route, and
+# the delay cell that its session puts ahead of a scan input. Its paths have
+# 50 ns of period; one sg13g2_dlygate4sd1_1 adds about 0.1 ns at the fast
+# corner, and three of them left -0.083 ns on a chain's first register in
+# run route-s3.
+export SHIFT_SDC_FILE       = $(FLOW_DIR)/sdc/shift.sdc
+export SHIFT_HOLD_FIX_CELL  = sg13g2_dlygate4sd3_1
+export SHIFT_HOLD_FIX_DELAY = 1.0
 
 # The timing ECO on the routed wires mends hold below this margin with the
 # same delay cells, and setup in rounds within this budget in minutes
