@@ -9,92 +9,97 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Routed tca_chip, run route-s2 on commit a389687, coloured by unit](doc/images/tca_chip_routed.png)
+![Routed tca_chip, run route-s3 on commit a1104b7, coloured by unit](doc/images/tca_chip_routed.png)
 
-The picture is the routed design of run route-s2 (commit a389687), with the
-standard cells coloured by unit. Each lane fills the quadrant of its SRAM
-pair (north-west, north-east and south-west), the loop engine the south-east
-quadrant, and the data enter at the sample crossing in the west and leave
-through the formatter and its record banks in the east.
+The picture is the routed design of run route-s3 (flow of commit a1104b7),
+with the standard cells coloured by unit. Each lane fills the quadrant of
+its SRAM pair (north-west, north-east and south-west), the loop engine the
+south-east quadrant, and the data enter at the sample crossing in the west
+and leave through the formatter and its record banks in the east.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen: it has not changed
-since commit 3d48989. Run route-s2 is the first pass that reached a routed
-database, a GDS and a sign-off run: detailed routing ended with no
-violation, and `make signoff` ran every check in both modes at the slow,
-typical and fast corners. Timing, crossings, electrical rules, clocks and
-the router's rule check fail; their causes are found and mended on the
-flow side (below), but no pass has yet run through the mended flow. The
-sign-off process was stopped by the machine's out-of-memory killer while
-drc and lvs ran beside other jobs, so drc, lvs, goals and faults are taken
-from a second run of those checks alone (runs/route-s2.rst, section 4.1).
-Figures below name the run and commit that produced them; every `signoff`
-miss stands in `signoff/pending` with its figure.
+since commit 3d48989. Run route-s3 (runs/route-s3.rst) is the second pass
+from synthesis to a routed database, a GDS and a sign-off run, with the
+fixes that run route-s2 called for: wire capacitances fitted on an
+extraction, reset synchronizers kept apart, delay cells on hold misses,
+shift-mode hold mended at global route, the record port balanced on the
+global routes, the database saved before extraction and a denser metal
+fill. Setup went from -3.816 ns on 596 endpoints to -0.423 ns on 8, and
+crossings, the record port's skew, recovery and removal and the router's
+markers now pass; `rtl` newly fails (below). The sign-off command ran in
+two parts with their own output folders (every check but drc and lvs, and
+drc and lvs), not as one `make signoff`. Figures below name the run and
+the commit whose flow produced them; every `signoff` miss stands in
+`signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
 blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s2, a389687 | met |
-| Bench length | all runs under 40 s | 42 s (`signoff` notes the excess, which slows gatesim and mutants) | route-s2, a389687 | open |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s2, a389687 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s2, a389687 | met |
-| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s2, a389687 | met |
-| Equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 6 of 6 (compared with scan_en = 0) | route-s2, a389687 | met |
+| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s3, a1104b7 | met |
+| Bench length | all runs under 40 s | 42 s in route-s2 (`signoff` notes the excess, which slows gatesim and mutants) | route-s2, a389687 | open |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s3, a1104b7 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s3, a1104b7 | met |
+| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s3, a1104b7 | met |
+| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0) | route-s3, a1104b7 | met |
+| RTL match of the final netlist | proved | rtl 5 of 6: 2,104 of 24,053 registers not proved (108 differ); passed on route-s2's netlist; cause not found | route-s3, a1104b7 | open |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
-| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s2, a389687 | met |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s3, a1104b7 | met |
 | Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | 16 windows of 648 cycles, 100% of pins annotated, 169.5 mW, rule met from 3 windows (synthesized netlist) | virus-v2, 9512c36 | met on the synthesized netlist |
-| Planned size | 240,000 cells locked | 129,351 cells synthesized; 152,802 placed cells without fill | route-s2 | met |
+| Planned size | 240,000 cells locked | 129,346 cells synthesized; 120,260 logic cells and 154,540 placed cells after layout | route-s3, a1104b7 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
-| Core utilization at floorplan | 53%, at most 55% | 53.07% (`make check-utilization`) | route-s2, a389687 | met |
-| Global route | no overflow | overflow 0, 13.11 m | route-s2, 9512c36 | met |
-| Detailed route | no violation | 0 after pass 5, and 0 after the antenna round (router's own count) | route-s2, 9512c36 | met in the router |
-| Router rule check on the database | no marker | 27,375 Min_Area (patches dropped by extraction before the save), 15 Metal2 spacing; 40 ports above Metal5 (the bond pads) | route-s2, a389687 | open |
-| Setup, func, slow | WNS >= 0 | -3.816 ns, 596 endpoints (wire capacitance underestimated by the flow's estimates) | route-s2, a389687 | open |
-| Hold, func and shift | >= 0 at every corner | func fast -0.204 ns (519), shift slow -2.122 ns (263), shift fast -0.972 ns (784) | route-s2, a389687 | open |
-| Recovery and removal | >= 0 | -0.150 ns slow (5), -0.061 ns fast (1), on a merged reset synchronizer | route-s2, a389687 | open |
-| Core skew | 0.6 ns | 1.590 ns slow, 0.706 ns fast (`make check-skew` on the routed parasitics) | route-s2, a389687 | open |
-| Record port skew | 0.5 ns around the mean | 0.624 ns | route-s2, a389687 | open |
-| Slew, capacitance | Liberty's limits | 135 pins over slew, 37 over capacitance (slow); `spi_miso` pad 10.25 pF against its tables' 10 pF | route-s2, a389687 | open |
-| Crossings | every crossing listed, with its structure | 3 items fail: merged reset synchronizers, a synchronizer's first stage ahead of a lockup latch | route-s2, a389687 | open |
-| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.27 mV (0.856%), VSS 8.64 mV (0.720%); map below | route-s2, a389687 | met |
-| Power, tracking run | reported | 193.07 mW at the typical corner, clock tree 26.4% | route-s2, a389687 | reported |
-| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,004 to 6,005 registers) | route-s2, a389687 | met |
-| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s2, a389687 | met |
-| Density and fill | the kit's density rules | Activ 38.0%, GatPoly 16.6% met; Metal2 24.2% against 35%, and 81 windows of 800 um under 25% on Metal2 to Metal5; with the two-pass metal fill of 444a438 an own count reads Metal2 35.3% and the least Metal2 and Metal3 windows 18.7% and 22.2% (not yet run through the deck) | route-s2, a389687 | open |
-| DRC, LVS, antennas | clean | `antenna` passed; of the DRC deck, density fails as above, two parts were clean and four had not finished; LVS had not finished (runs/route-s2.rst, section 4.1) | route-s2, a389687 | open |
+| Core utilization at floorplan | 53%, at most 55% | 53.09% (`make check-utilization`) | route-s3, a1104b7 | met |
+| Global route | no overflow | overflow 0, 13.15 m | route-s3, a1104b7 | met |
+| Detailed route | no violation | 0 after pass 5, and 0 after the antenna round (router's own count) | route-s3, a1104b7 | met in the router |
+| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s3, a1104b7 | open |
+| Setup, func, slow | WNS >= 0 | -0.423 ns, 8 endpoints (lane configuration read) | route-s3, a1104b7 | open |
+| Hold, func and shift | >= 0 at every corner | func -0.065 ns slow (2), -0.048 ns fast (12); shift -0.841 ns slow (181), -0.380 ns fast (200), D inputs fed by the sample and SPI ports | route-s3, a1104b7 | open |
+| Recovery and removal | >= 0 | met (worst recovery +0.810 ns) | route-s3, a1104b7 | met |
+| Core skew | 0.6 ns | 1.114 ns slow (3.009 ns at a lane 2 register to 4.123 ns at the formatter's north SRAM clock pin), 0.447 ns fast (`make check-skew` on the routed parasitics) | route-s3, a1104b7 | open |
+| Record port skew | 0.5 ns around the mean | 0.234 ns | route-s3, a1104b7 | met |
+| Clock slew | 150 ps at the typical corner | 6 pins over, worst 234.7 ps | route-s3, a1104b7 | open |
+| Slew, capacitance | Liberty's limits | 2 SRAM inputs at 0.640 and 0.609 ns against 0.595 ns; `spi_miso` pad 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output) | route-s3, a1104b7 | open |
+| Crossings | every crossing listed, with its structure | every crossing passes; the check fails only on the stale pending row, now removed | route-s3, a1104b7 | met |
+| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.26 mV (0.855%), VSS 8.71 mV (0.726%); map below | route-s3, a1104b7 | met |
+| Power, tracking run | reported | 194.22 mW at the typical corner, clock network 26.7% | route-s3, a1104b7 | reported |
+| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,007 to 6,016 registers) | route-s3, a1104b7 | met |
+| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s3, a1104b7 | met |
+| Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.13%, GatPoly 16.54%, Metal1 to Metal5 38.84%, 39.83%, 49.53%, 54.56%, 53.37%, TopMetal1 47.10%, TopMetal2 41.75%, no 800 um window out of its bounds | route-s3, a1104b7 | met |
+| DRC, LVS, antennas | clean | `antenna` passed; of the DRC deck, density and two further parts were clean, the rest and LVS had not finished at this commit (runs/route-s3.rst, section 5.5); `check-antenna` had not finished | route-s3, a1104b7 | open |
 | Power-virus IR ECO | 2% at 1.25 times virus power | ECO stage written, tried only on a database without wiring | eco-t1, fbb1e21 | open |
-| `make signoff` in five hours | under about five hours | not met: detailed routing alone took 2 h 3 min at ten threads | route-s2 | open |
+| `make signoff` in five hours | under about five hours | not measured as one run; from synthesis to the GDS the stages took 2 h 59 min (detailed routing 74 min at 14 threads), sign-off's checks but drc and lvs 51 min | route-s3 | open |
 
-![Static IR of the tracking run, VDD left and VSS right, 0 to 10.27 mV from blue to red (run route-s2)](doc/images/tca_chip_ir_tracking.png)
+![Static IR of the tracking run, VDD left and VSS right, 0 to 10.26 mV from blue to red (run route-s3)](doc/images/tca_chip_ir_tracking.png)
 
 The map is the static drop on the tracking run before any ECO (run
-route-s2, commit a389687), drawn by `scripts/ir_map.py` from the sign-off
-IR check's node voltages.
+route-s3, flow of commit a1104b7), drawn by `scripts/ir_map.py` from the
+sign-off IR check's node voltages.
 
 Closed: the pinout, clocks, modes and memories; the specification and its
 review table; the bit-exact reference model; the constraints by mode; the
 floorplan check; the fixed outline; the tester's shift timing; the RTL
 freeze; the bench with its mutant, coverage and gatesim bars; the virus run
-with Burch's rule on the synthesized netlist (run virus-v2); detailed
-routing with no violation; the GDS with seal ring and fill; static IR of
-the tracking run; the checks that `signoff` passed in run route-s2 (lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-placement, macros, grid, antenna, power, ir, parasitics, corners, sdc,
-constrained, exceptions).
+with Burch's rule on the synthesized netlist (run virus-v2); global and
+detailed routing with no violation; the GDS with seal ring and fill; static
+IR of the tracking run; metal density and fill; crossings; recovery and
+removal; the record port's skew; the router's markers; the checks that `signoff` passed in run
+route-s3 (lock, design, size, placement, structure, antenna, equiv, bench,
+coverage, grid, parasitics, corners, macros, gatesim, exceptions,
+constrained, sdc, mutants, power, ir, goals).
 
-Open: setup, hold, recovery and removal; skew and the record port's skew;
-slew and capacitance; crossings; the router's rule check; metal density;
-drc and lvs as section 4.1 of runs/route-s2.rst gives them; the power-virus
-IR ECO and the views; `make signoff` within five hours. The fixes found in
-run route-s2 (wire capacitances fitted on its extraction, delay cells on
-the hold misses that repair leaves, the database saved before extraction,
-clock nets named apart from their buffers, synchronizer stages kept
-together in the chains, denser metal fill) are in the flow but have not run
-from synthesis; the merged reset synchronizers are not mended yet.
+Open: setup (8 endpoints) and hold (func on SRAM inputs, shift on the D
+inputs that the sample and SPI ports reach); core skew and clock slew; the
+`spi_miso` pad's load past its tables and two SRAM input slews; the RTL
+match of this synthesis; the routing check's count of the bond pads'
+ports (a tool row); the rest of drc and lvs, and `check-antenna`; the
+power-virus IR ECO and the views; one
+`make signoff` within five hours. The flow since commit a1104b7 also mends
+the shift inputs' hold at global route (commit 37c3488, tried on this
+run's global routes), which has not run through.
 
 ## Layout of the repository
 
@@ -140,7 +145,7 @@ and every later stage with it.
 then the project's own checks on the final database: `check-scan`,
 `check-xprop` on the synthesized and the final netlists, `check-skew` on the
 extracted parasitics, `check-utilization`, `check-reserved` (no signal shape
-inside a reserved strap position) and `check-antenna` (the kit's antenna
+inside a reserved strap position or above Metal5) and `check-antenna` (the kit's antenna
 deck on the GDS with each diode counted only where it protects the judged
 layer). `make eco` builds the power-virus ECO from the frozen database and
 `make views` the hand-off views. `make check-virus` runs the virus run on a
@@ -152,6 +157,7 @@ fits the layers' wire capacitance on a routed build's extraction and
 writes `flow/scripts/set_rc.tcl`, which every stage reads (generated from
 run route-s2). `make eco-timing` mends hold and setup on the routed wires
 by ECO; it is outside the chain to the final stage, since its first try
-stopped in setup repair. `make signoff` ran once (run route-s2); `make eco`
-and `make views` have not yet run to their end. The own checks run outside
-CI.
+stopped in setup repair. `make signoff` ran once (run route-s2); in run
+route-s3 the sign-off command ran in two parts and the own checks after it
+(`make signoff-checks`); `make eco` and `make views` have not yet run to
+their end. The own checks run outside CI.
