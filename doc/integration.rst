@@ -56,7 +56,7 @@ of each per side, into a core ring on TopMetal1 and TopMetal2. The pad ring is
 supplied on eight IOVDD and eight IOVSS pads. The supply pads and their
 currents are listed below. Currents come from the sign-off power analysis of
 the two power runs of the specification, section 11.4. The tracking run's
-figure is that of the routed database of run route-s2, before timing
+figure is that of the routed database of run route-s3, before timing
 closure, and the SRAMs' part rests on their typical-only Liberty, so it is
 an estimate; the virus run has not been analysed on a routed database yet.
 
@@ -72,12 +72,12 @@ an estimate; the virus run has not been analysed on a routed database yet.
    * - VDD
      - 6
      - 1.2 V
-     - 143 mA (171.2 mW of core cells and SRAMs, typical corner)
+     - 144 mA (172.3 mW of core cells and SRAMs, typical corner)
      - not yet measured
    * - VSS
      - 6
      - 0 V
-     - 143 mA
+     - 144 mA
      - not yet measured
    * - IOVDD
      - 8
@@ -365,16 +365,16 @@ figures are listed below.
      - Limit
      - Drop
      - Worst place
-   * - tracking, route-s2 (before closure)
+   * - tracking, route-s3 (before closure)
      - VDD
      - 24 mV
-     - 10.27 mV (0.856%)
-     - (1435.7, 381.8) um
-   * - tracking, route-s2 (before closure)
+     - 10.26 mV (0.855%)
+     - (1557.4, 729.5) um
+   * - tracking, route-s3 (before closure)
      - VSS
      - 24 mV
-     - 8.64 mV (0.720%)
-     - (1170.7, 2237.8) um
+     - 8.71 mV (0.726%)
+     - (1559.5, 2328.2) um
    * - virus, ECO
      - VDD
      - 19.2 mV
@@ -386,9 +386,11 @@ figures are listed below.
      - not yet measured
      - not yet measured
 
-The tracking figures come from the sign-off IR check of run route-s2
-(commit a389687), on its routed database before timing closure, fed at the
-six pads of each rail; their map is ``doc/images/tca_chip_ir_tracking.png``.
+The tracking figures come from the sign-off IR check of run route-s3
+(flow of commit a1104b7), on its routed database before timing closure, fed
+at the six pads of each rail; their map is
+``doc/images/tca_chip_ir_tracking.png``. Run route-s2 read 10.27 mV and
+8.64 mV.
 
 12 Known limitations
 ====================
@@ -401,7 +403,15 @@ are therefore shown, but not its routing or its effect on timing.
 
 The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
 is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,
-and a capture at the 20 MHz shift rate has more time than that.
+and a capture at the 20 MHz shift rate has more time than that. In func mode
+the paths between ``clk``, ``smp_clk`` and ``spi_sclk`` keep no hold check,
+since those clocks are asynchronous there; with the tester's one clock on all
+three pads they are in phase, so a capture pulse should clock one of the
+three at a time, or the captures across them be masked.
+
+``spi_miso``'s tri-state pad is characterized to 10 pF at its pad pin, which
+adds 0.25 pF of its own; at the full board load of 10 pF its delay is taken
+slightly beyond its tables.
 
 An overflow of the sample FIFO means that ``smp_clk`` is not locked to
 ``clk``. The FIFO is then not re-primed, and the host recovers with a sample

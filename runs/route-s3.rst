@@ -257,7 +257,11 @@ still have no partner. The check passed on route-s2's netlist (points.txt
 empty). ``equiv`` proves this final netlist equal to its synthesized one,
 and the bench passes on both (gatesim), so the difference lies between the
 RTL and this synthesis, whose one change is the reset synchronizers kept as
-modules. The cause is not found yet.
+modules. The check's own reading of the RTL (``read_slang-optimised/read.ys``
+in its folder) flattens it and runs Yosys's coarse synthesis and ``opt
+-full``, which merge equal registers such as those synchronizers; whether
+that is what leaves these points unproved has not been tested. The cause is
+not found yet.
 
 6 Stage times
 =============
