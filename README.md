@@ -27,8 +27,8 @@ extraction, reset synchronizers kept apart, delay cells on hold misses,
 shift-mode hold mended at global route, the record port balanced on the
 global routes, the database saved before extraction and a denser metal
 fill. Setup went from -3.816 ns on 596 endpoints to -0.423 ns on 8, and
-crossings, the record port's skew, recovery and removal and the router's
-markers now pass; `rtl` newly fails (below). The sign-off command ran in
+crossings, the record port's skew, recovery and removal, the kit's density
+deck and the router's markers now pass; `rtl` newly fails (below). The sign-off command ran in
 two parts with their own output folders (every check but drc and lvs, and
 drc and lvs), not as one `make signoff`. Figures below name the run and
 the commit whose flow produced them; every `signoff` miss stands in
