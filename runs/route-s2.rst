@@ -50,17 +50,17 @@ worst to +0.031 ns on the same database in 9 s (section 6).
 
 Ten threads, beside the virus run and a DRC trial (four to five cores).
 
-========================  ==========  ==========  ==========
-Pass                      Violations  Time        Memory
-========================  ==========  ==========  ==========
-pin access                            8 min 21 s  1.5 GB
-0                         61,255      22 min 30 s 7.9 GB
-1                         18,557      25 min 33 s 8.1 GB
-2                         16,176      25 min 31 s 8.2 GB
-3                         417         9 min 57 s  8.2 GB
-4                         30          39 s        8.2 GB
-5 (guide tiles)           0           3 s         8.2 GB
-========================  ==========  ==========  ==========
+========================  ==========  ===========  ==========
+Pass                      Violations  Time         Memory
+========================  ==========  ===========  ==========
+pin access                            8 min 21 s   1.5 GB
+0                         61,255      22 min 30 s  7.9 GB
+1                         18,557      25 min 33 s  8.1 GB
+2                         16,176      25 min 31 s  8.2 GB
+3                         417         9 min 57 s   8.2 GB
+4                         30          39 s         8.2 GB
+5 (guide tiles)           0           3 s          8.2 GB
+========================  ==========  ===========  ==========
 
 The Metal2 pin-access shorts of route-s1 did not come back. The first
 route took 84 min; 26 nets then broke the antenna rule, 32 diodes went in,
@@ -171,17 +171,17 @@ faults         not finished        in the second run
 
 The own checks of ``make signoff`` ran after it on the final database:
 
-======================  ======  ==============================================
-Check                   Result  Figure
-======================  ======  ==============================================
-check-scan              PASS    4 chains of 6,004 and 6,005 registers, every bit
-check-xprop, synthesis  PASS    no output unknown from 50 ns to 20 us
-check-xprop, final      PASS    no output unknown from 50 ns to 20 us
-check-skew              FAIL    1.590 ns slow (2.801 to 4.391 ns), 0.706 ns fast
-check-utilization       PASS    53.07%
-check-reserved          PASS    no signal shape in 13,743 reserved positions
+======================  ============  ==============================================
+Check                   Result        Figure
+======================  ============  ==============================================
+check-scan              PASS          4 chains of 6,004 and 6,005 registers, every bit
+check-xprop, synthesis  PASS          no output unknown from 50 ns to 20 us
+check-xprop, final      PASS          no output unknown from 50 ns to 20 us
+check-skew              FAIL          1.590 ns slow (2.801 to 4.391 ns), 0.706 ns fast
+check-utilization       PASS          53.07%
+check-reserved          PASS          no signal shape in 13,743 reserved positions
 check-antenna           not finished  the strict deck had not ended when this record was written
-======================  ======  ==============================================
+======================  ============  ==============================================
 
 4.2 Setup at the slow corner (func)
 -----------------------------------

@@ -28,14 +28,14 @@ of the chip reset's stages had merged into one register.
 With the fitted wire capacitance the placement read worse than before, and
 repair brought it back:
 
-==============================  ==========  ==========
-Step (setup, slow corner)       route-s2    route-s3
-==============================  ==========  ==========
-global placement, before repair -3.73       -4.49
-after placement repair          -0.07       -0.14
-after the tree, before repair   n/a         -0.264
-after the post-tree repair      +0.102      +0.078
-==============================  ==========  ==========
+================================  ==========  ==========
+Step (setup, slow corner)         route-s2    route-s3
+================================  ==========  ==========
+global placement, before repair   -3.73       -4.49
+after placement repair            -0.07       -0.14
+after the tree, before repair     n/a         -0.264
+after the post-tree repair        +0.102      +0.078
+================================  ==========  ==========
 
 The tree holds 5,493 cells: 4 trunk buffers, 1,709 in the 232 gated
 subtrees, 2,975 from the tree builder, 2 fanout splits, 799 balance
@@ -110,17 +110,17 @@ detours above.
 Fourteen threads, alone on the machine but for the CI run at the lowest
 priority.
 
-========================  ==========  ==========  ==========
-Pass                      Violations  Time        Memory
-========================  ==========  ==========  ==========
-pin access                            5 min 43 s  1.6 GB
-0                         61,469      15 min 0 s  8.2 GB
-1                         18,715      14 min 4 s  8.4 GB
-2                         17,177      11 min 39 s 8.3 GB
-3                         577         5 min 14 s  8.3 GB
-4                         8           24 s        8.3 GB
-5 (guide tiles)           0           0 s         8.3 GB
-========================  ==========  ==========  ==========
+========================  ==========  ===========  ==========
+Pass                      Violations  Time         Memory
+========================  ==========  ===========  ==========
+pin access                            5 min 43 s   1.6 GB
+0                         61,469      15 min 0 s   8.2 GB
+1                         18,715      14 min 4 s   8.4 GB
+2                         17,177      11 min 39 s  8.3 GB
+3                         577         5 min 14 s   8.3 GB
+4                         8           24 s         8.3 GB
+5 (guide tiles)           0           0 s          8.3 GB
+========================  ==========  ===========  ==========
 
 The first route took 46 min 28 s. 26 nets then broke the antenna rule, 31
 diodes went in, and the second route (pin access 5 min 38 s again, then
@@ -207,16 +207,16 @@ faults         N/A         no fault is listed
 5.2 Timing
 ----------
 
-======================  ==========  ============  ==========  ==========
-Mode, corner            Setup (ns)  Endpoints     Hold (ns)   Endpoints
-======================  ==========  ============  ==========  ==========
-func, slow              -0.423      8 (TNS -1.26) -0.065      2
-func, typical           +1.970      0             -0.034      4
-func, fast              +2.582      0             -0.048      12
-shift, slow             +6.007      0             -0.841      181
-shift, typical          +9.312      0             -0.552      185
-shift, fast             +11.014     0             -0.380      200
-======================  ==========  ============  ==========  ==========
+======================  ==========  ==============  ==========  ==========
+Mode, corner            Setup (ns)  Endpoints       Hold (ns)   Endpoints
+======================  ==========  ==============  ==========  ==========
+func, slow              -0.423      8 (TNS -1.264)  -0.065      2
+func, typical           +1.970      0               -0.034      4
+func, fast              +2.582      0               -0.048      12
+shift, slow             +6.007      0               -0.841      181
+shift, typical          +9.312      0               -0.552      185
+shift, fast             +11.014     0               -0.380      200
+======================  ==========  ==============  ==========  ==========
 
 Against route-s2: setup -3.816 ns on 596 endpoints, func hold -0.204 ns on
 519, shift hold -2.122 ns and recovery -0.150 ns. The worst setup path is
@@ -324,20 +324,21 @@ in).
 
 The own checks (``make signoff-checks``) on the final database:
 
-======================  ======  ==============================================
-Check                   Result  Figure
-======================  ======  ==============================================
-check-scan              PASS    4 chains of 6,007 to 6,016 registers, every bit
-check-xprop, synthesis  PASS    no output unknown from 50 ns to 20 us
-check-xprop, final      PASS    no output unknown from 50 ns to 20 us
-check-skew              FAIL    1.114 ns slow (3.009 ns at a lane 2 register to
-                                4.123 ns at the formatter's north SRAM clock
-                                pin), 0.447 ns fast (passes)
-check-utilization       PASS    53.09%
-check-reserved          PASS    no signal shape in 13,743 reserved positions or
-                                above Metal5 (4,893,881 shapes)
-check-antenna           running the strict deck at the time of this record
-======================  ======  ==============================================
+======================  =======  ==============================================
+Check                   Result   Figure
+======================  =======  ==============================================
+check-scan              PASS     4 chains of 6,007 to 6,016 registers, every bit
+check-xprop, synthesis  PASS     no output unknown from 50 ns to 20 us
+check-xprop, final      PASS     no output unknown from 50 ns to 20 us
+check-skew              FAIL     1.114 ns slow (3.009 ns at a lane 2 register to
+                                 4.123 ns at the formatter's north SRAM clock
+                                 pin), 0.447 ns fast (passes)
+check-utilization       PASS     53.09%
+check-reserved          PASS     no signal shape in 13,743 reserved positions or
+                                 above Metal5 (4,893,881 shapes)
+check-antenna           running  the strict deck had not ended at the time of
+                                 this record
+======================  =======  ==============================================
 
 8 Findings for the next pass
 ============================
