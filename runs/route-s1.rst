@@ -2,9 +2,9 @@
 .. route-s1.rst: first full pass from synthesis to GDS
 .. ===========================================================================
 
-==================================================
+===================================================
 Run route-s1: first full pass from synthesis to GDS
-==================================================
+===================================================
 
 The whole flow ran from a clean build folder on the RTL that is frozen at
 this pass, with the clock tree of run cts-t1 and the global route stages of
@@ -41,7 +41,8 @@ tree on the same netlist. ``make check-skew`` on the tree database::
 
     PASS  check-skew     slow: clk arrival spread 0.468 ns, limit 0.600 ns
     PASS  check-skew     fast: clk arrival spread 0.260 ns, limit 0.600 ns
- The post-tree repair found 1,079 hold endpoints,
+
+The post-tree repair found 1,079 hold endpoints,
 inserted 1,106 hold buffers in 104 s, and ended with setup at +0.118 ns and
 hold at +0.193 ns (slow) and +0.093 ns (fast). The ``scan_in[2]`` hold miss
 of run route-f1 is gone: the tester's shift timing is now stated in the
@@ -101,19 +102,19 @@ Detailed routing ran at 14 threads, alone on the machine, on the global
 route database above with the fill cells in place. Its passes are listed
 below.
 
-========================  ==========  ==========  ==========
-Pass                      Violations  Time        Memory
-========================  ==========  ==========  ==========
-pin access                            6 min 46 s  1.6 GB
-0                         60,311      15 min 51 s 8.6 GB
-1                         18,134      16 min 35 s 9.1 GB
-2                         16,438      14 min 45 s 9.1 GB
-3                         488         7 min 28 s  9.1 GB
-4                         93          2 min 5 s   9.1 GB
-5 (guide tiles)           70          7 s         9.1 GB
-6 (guide tiles)           70          6 s         9.1 GB
-7 (stubborn tiles)        69 at 90%   over 24 min 19 GB
-========================  ==========  ==========  ==========
+========================  ==========  ============  ==========
+Pass                      Violations  Time          Memory
+========================  ==========  ============  ==========
+pin access                            6 min 46 s    1.6 GB
+0                         60,311      15 min 51 s   8.6 GB
+1                         18,134      16 min 35 s   9.1 GB
+2                         16,438      14 min 45 s   9.1 GB
+3                         488         7 min 28 s    9.1 GB
+4                         93          2 min 5 s     9.1 GB
+5 (guide tiles)           70          7 s           9.1 GB
+6 (guide tiles)           70          6 s           9.1 GB
+7 (stubborn tiles)        69 at 90%   over 24 min   19 GB
+========================  ==========  ============  ==========
 
 From pass 5 on the count stalled at 70, all on Metal2 (59 shorts, 11
 spacing), and the stubborn-tile pass took over 24 minutes and 19 GB for
@@ -163,21 +164,21 @@ outline was derived at 53%.
 The wall time and thread count of each stage are listed below. The global
 place, resize and clock stages shared the machine with other runs.
 
-====================  ==========  =========
-Stage                 Time (s)    Threads
-====================  ==========  =========
-1_synth               301         1
-2_1 to 2_5 floorplan  79          8
-3_1_place_gp          1,218       8
-3_2_scan_stitch       7           8
-3_3_resize            634         8
-3_4_detail_place      69          8
-4_1_cts               335         10
-4_2_repair            341         10
-5_1_1_grt             2,616       12
-5_1_2_repair          308         12
-5_2_drt (stopped)     about 5,700 14
-====================  ==========  =========
+====================  ===========  =========
+Stage                 Time (s)     Threads
+====================  ===========  =========
+1_synth               301          1
+2_1 to 2_5 floorplan  79           8
+3_1_place_gp          1,218        8
+3_2_scan_stitch       7            8
+3_3_resize            634          8
+3_4_detail_place      69           8
+4_1_cts               335          10
+4_2_repair            341          10
+5_1_1_grt             2,616        12
+5_1_2_repair          308          12
+5_2_drt (stopped)     about 5,700  14
+====================  ===========  =========
 
 The stages from synthesis to the end of global routing took 1 h 38 min.
 Detailed routing to pass 6 took 64 minutes, so a clean pass needs about 1 h
