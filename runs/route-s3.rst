@@ -317,10 +317,10 @@ The second part (drc and lvs at four jobs) ran beside the first. The
 density deck took 59 min 39 s and passed: Activ 38.13%, GatPoly 16.54%,
 Metal1 38.84%, Metal2 39.83%, Metal3 49.53%, Metal4 54.56%, Metal5 53.37%,
 TopMetal1 47.10%, TopMetal2 41.75% of the die, and no 800 um window out of
-its bounds (route-s2: Metal2 24.2%, 81 windows under 25%). Four further
-deck parts (extra1, extra2, extra4, extra5) were clean; the others and lvs had not
-finished at the time of this record (lvs was still extracting, 1 h 45 min
-in).
+its bounds (route-s2: Metal2 24.2%, 81 windows under 25%). Six further
+deck parts (extra1 to extra5, wells) were clean; extra0, front, back and
+lvs had not finished at the time of this record, 2 h 17 min in (lvs was
+still extracting).
 
 The own checks (``make signoff-checks``) on the final database:
 
