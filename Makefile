@@ -177,7 +177,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/3_4_detail_place | $(RESULTS)/3_3_resize.odb
 # Clock tree
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/4_1_cts: $(STAMPS)/3_4_detail_place $(SCRIPTS)/clock_tree.tcl $(COMMON) FORCE
+$(STAMPS)/4_1_cts: $(STAMPS)/3_4_detail_place $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/clock_groups.tcl $(COMMON) FORCE
 	$(call update_stamp,Clock_tree)
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts | $(RESULTS)/3_place.odb
 	$(call run_stage,4_1_cts,clock_tree)

@@ -35,19 +35,11 @@ if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
     repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
 }
 
-# Legal placement and routes for the setup repair's cells. The legalization
-# also readies the legalizer for the delay cells, which insert_buffer places
-# beside their pin; without it insert_buffer stops with a floating-point
-# exception in the legalizer.
-proc route_changes {} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
-    estimate_parasitics -global_routing
-}
-route_changes
+# Legal placement and routes for the setup repair's cells, which also ready
+# the legalizer for the buffers and delay cells below
+route_changes 5_1_congestion_final.rpt
 if {[record_port_balance $::env(RECORD_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE)] > 0} {
-    route_changes
+    route_changes 5_1_congestion_final.rpt
     record_port_balance $::env(RECORD_BALANCE_STEP) 1e9
 }
 
@@ -65,7 +57,7 @@ for {set round 1} {$round <= $::env(HOLD_FIX_ROUNDS)} {incr round} {
     if {$delay_cells == 0} {
         break
     }
-    route_changes
+    route_changes 5_1_congestion_final.rpt
     report_corners "Timing after hold fix round $round"
 }
 

@@ -72,3 +72,14 @@ proc repair_hold_leftovers {prefix margin cell delay setup_margin {accept ""}} {
     puts "Hold fix: [llength $misses] endpoints below $margin ns, $added delay cells"
     return $added
 }
+
+# Legal placement and incremental routes for the cells that a session added
+# or resized, and the parasitics of the new routes. The legalization also
+# readies the legalizer, without which insert_buffer stops with a
+# floating-point exception when it places its first cell.
+proc route_changes {congestion_report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$congestion_report
+    estimate_parasitics -global_routing
+}

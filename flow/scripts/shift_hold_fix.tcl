@@ -55,16 +55,9 @@ proc scan_path_pin {pin} {
     return 0
 }
 
-proc route_changes {} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_shift.rpt
-    estimate_parasitics -global_routing
-}
-
 # The legalizer is readied before insert_buffer places its first cell, or
 # insert_buffer stops with a floating-point exception in it
-route_changes
+route_changes 5_1_congestion_shift.rpt
 
 # A shift path has 50 ns of period, so the setup check of the pin, in this
 # mode, is only a guard
@@ -74,7 +67,7 @@ for {set round 1} {$round <= $::env(HOLD_FIX_ROUNDS)} {incr round} {
     if {$delay_cells == 0} {
         break
     }
-    route_changes
+    route_changes 5_1_congestion_shift.rpt
     report_corners "Shift mode after hold fix round $round"
 }
 

@@ -18,51 +18,7 @@
 # it legalizes and routes the changes afterwards. The record port's groups
 # are left to record_balance.tcl.
 
-# The pin ahead of which a sink's group is delayed, and whether the sink
-# sees the clock inverted (as in clock_tree.tcl)
-proc tree_group_entry {iterm} {
-    set inst [$iterm getInst]
-    if {[$inst isBlock]} {
-        return [list "[$inst getName]/[[$iterm getMTerm] getName]" 0]
-    }
-    set net    [$iterm getNet]
-    set parity 0
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            return [list "[$inst getName]/CLK" $parity]
-        } elseif {[string match clkbuf_regs_* [$inst getName]] || [string match record_port_* [$inst getName]]} {
-            return [list "[$inst getName]/A" $parity]
-        } elseif {[string match sg13g2_inv_* $master]} {
-            set parity [expr {!$parity}]
-        } elseif {![string match sg13g2_buf_* $master]} {
-            break
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return {}
-}
-
-# Groups of clk's sinks: entry -> list of {pin parity}
-proc tree_groups {} {
-    set sinks [all_registers -clock [get_clocks clk] -clock_pins]
-    foreach macro [get_cells -filter "ref_name=~RM_IHPSG13_*"] {
-        foreach pin [get_pins -of_objects $macro] {
-            if {[get_property $pin is_clock] && [lsearch -exact $sinks $pin] < 0} {
-                lappend sinks $pin
-            }
-        }
-    }
-    set groups [dict create]
-    foreach pin $sinks {
-        set entry [tree_group_entry [sta::sta_to_db_pin $pin]]
-        if {$entry ne ""} {
-            dict lappend groups [lindex $entry 0] [list $pin [lindex $entry 1]]
-        }
-    }
-    return $groups
-}
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 proc tree_arrivals {members} {
     set half [expr {[get_property [get_clocks clk] period] / 2.0}]
@@ -113,7 +69,7 @@ proc tree_remove_buffer {inst} {
 }
 
 proc tree_balance {step tolerance} {
-    set groups [tree_groups]
+    set groups [clock_groups]
     lassign [tree_summary $groups] medians target low high
     puts [format "Tree balance: %d groups, sinks %.3f to %.3f ns, median %.3f ns" \
         [dict size $groups] $low $high $target]
@@ -159,7 +115,7 @@ proc tree_balance {step tolerance} {
 }
 
 proc tree_report {} {
-    lassign [tree_summary [tree_groups]] medians target low high
+    lassign [tree_summary [clock_groups]] medians target low high
     set values [lsort -real [dict values $medians]]
     puts [format "Tree balance: sinks %.3f to %.3f ns, median %.3f ns; group medians %.3f to %.3f ns" \
         $low $high $target [lindex $values 0] [lindex $values end]]
