@@ -319,8 +319,9 @@ Metal1 38.84%, Metal2 39.83%, Metal3 49.53%, Metal4 54.56%, Metal5 53.37%,
 TopMetal1 47.10%, TopMetal2 41.75% of the die, and no 800 um window out of
 its bounds (route-s2: Metal2 24.2%, 81 windows under 25%). Six further
 deck parts (extra1 to extra5, wells) were clean; extra0, front, back and
-lvs had not finished at the time of this record, 2 h 17 min in (lvs was
-still extracting).
+lvs had not finished 2 h 24 min in (lvs was still extracting) and were
+stopped then, with the strict antenna deck of ``check-antenna``, to give a
+last CI run the machine before the session ended.
 
 The own checks (``make signoff-checks``) on the final database:
 
@@ -336,8 +337,8 @@ check-skew              FAIL     1.114 ns slow (3.009 ns at a lane 2 register to
 check-utilization       PASS     53.09%
 check-reserved          PASS     no signal shape in 13,743 reserved positions or
                                  above Metal5 (4,893,881 shapes)
-check-antenna           running  the strict deck had not ended at the time of
-                                 this record
+check-antenna           stopped  the strict deck had not ended after about
+                                 75 min and was stopped
 ======================  =======  ==============================================
 
 8 Findings for the next pass
@@ -364,3 +365,13 @@ check-antenna           running  the strict deck had not ended at the time of
   on the lane configuration reads; the timing ECO stage on the routed wires
   is the place to close the last 8 endpoints and the func hold misses.
 * The RTL match (section 5.4).
+* The record port balance assumes 0.096 ns a buffer (the tree stage's step
+  on placement estimates); on the global routes three buffers moved each
+  half by 0.354 ns, about 0.118 ns each. The result stayed within the
+  tolerance (3.920 ns against 3.869 ns), but the step is better measured
+  on the routes.
+* After this run, the tree stage and the tree balance share their grouping
+  of clk's sinks (``flow/scripts/clock_groups.tcl``), and the two global
+  route sessions share their incremental re-route (``hold_fix.tcl``); the
+  grouping read as before on this run's global routes, and the tree stage
+  has not yet run with it.

@@ -69,7 +69,7 @@ blocks does not apply to it.
 | Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,007 to 6,016 registers) | route-s3, a1104b7 | met |
 | No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s3, a1104b7 | met |
 | Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.13%, GatPoly 16.54%, Metal1 to Metal5 38.84%, 39.83%, 49.53%, 54.56%, 53.37%, TopMetal1 47.10%, TopMetal2 41.75%, no 800 um window out of its bounds | route-s3, a1104b7 | met |
-| DRC, LVS, antennas | clean | `antenna` passed; of the DRC deck, density and six further parts were clean, three parts (extra0, front, back) and LVS had not finished at this commit (runs/route-s3.rst, section 5.5); `check-antenna` had not finished | route-s3, a1104b7 | open |
+| DRC, LVS, antennas | clean | `antenna` passed; of the DRC deck, density and six further parts were clean, three parts (extra0, front, back) and LVS had not finished after 2 h 24 min and were stopped (runs/route-s3.rst, section 5.5); `check-antenna` was stopped unfinished | route-s3, a1104b7 | open |
 | Power-virus IR ECO | 2% at 1.25 times virus power | ECO stage written, tried only on a database without wiring | eco-t1, fbb1e21 | open |
 | `make signoff` in five hours | under about five hours | not measured as one run; from synthesis to the GDS the stages took 2 h 59 min (detailed routing 74 min at 14 threads), sign-off's checks but drc and lvs 51 min | route-s3 | open |
 
