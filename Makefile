@@ -208,10 +208,7 @@ $(STAMPS)/5_2_drt: $(STAMPS)/5_1_2_repair $(SCRIPTS)/detail_route.tcl $(SCRIPTS)
 $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 	$(call run_stage,5_2_drt,detail_route)
 
-# Hold and setup on the extracted routed wires, mended by ECO. Not yet in
-# the chain to the final stage: its first try on route-s2's database
-# stopped in the setup repair with RSZ-0074 (no global route tree for a
-# net), and final.tcl reads the detailed route's database.
+# Hold and setup on the extracted routed wires, mended by ECO
 $(STAMPS)/5_3_eco: $(STAMPS)/5_2_drt $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/hold_fix.tcl $(SCRIPTS)/extract.tcl \
                    $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing)
@@ -223,9 +220,9 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(RESULTS)/5_2_drt.odb
 # ----------------------------------------------------------------------------
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
-$(STAMPS)/6_1_final: $(STAMPS)/5_2_drt $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
+$(STAMPS)/6_1_final: $(STAMPS)/5_3_eco $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Finishing)
-$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_2_drt.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_3_eco.odb
 	$(call run_stage,6_1_final,final)
 
 # The stock merge streams the DEF with the kit's cells, pads and SRAMs. The

@@ -202,9 +202,15 @@ export SHIFT_HOLD_FIX_CELL  = sg13g2_dlygate4sd3_1
 export SHIFT_HOLD_FIX_DELAY = 1.0
 
 # The timing ECO on the routed wires mends hold below this margin with the
-# same delay cells, and setup in rounds within this budget in minutes
-export TIMING_ECO_HOLD_MARGIN    = 0.05
-export TIMING_ECO_REPAIR_MINUTES = 10
+# same delay cells. On the paths below the setup margin, a gate that takes
+# longer than the stage delay (ns) on a net whose pins span more than the
+# span (um) gets a buffer beside it. In run route-s3 the worst paths had
+# four single-drive gates of 1.2 to 1.7 ns each on 170 to 284 um of span,
+# and no other stage over 0.45 ns.
+export TIMING_ECO_HOLD_MARGIN = 0.05
+export TIMING_ECO_STAGE_DELAY = 0.6
+export TIMING_ECO_SPAN        = 60
+export TIMING_ECO_BUFFER      = sg13g2_buf_4
 
 # Plain fill cells only: the kit's decap cells break M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

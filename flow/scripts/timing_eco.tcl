@@ -3,17 +3,125 @@
 # ============================================================================
 
 # The routed database is timed on its own extracted parasitics, both corners
-# in one session. Hold misses below the margin get a delay cell on their
-# load pin, as at global route; setup misses get the setup repair rounds.
-# Only the new and resized cells move: every other cell is locked while the
-# new ones are legalized. The nets whose pins changed lose their wires and
-# are routed again, with the antenna rounds of the detailed route stage.
+# in one session. A setup miss on the routed wires comes from a weak gate
+# that drives a long wire, which the global routes gave too little
+# capacitance: such a driver gets a buffer beside it that drives the wire.
+# Hold misses below the margin get a delay cell on their load pin, as at
+# global route. Only the new cells move: every other cell is locked while
+# the new ones are legalized. The nets whose pins changed lose their wires
+# and are routed again, with the antenna rounds of the detailed route stage.
 # With nothing to mend the database is saved unchanged.
+#
+# repair_timing cannot serve here: with the extracted parasitics and the
+# incremental global route it stopped with RSZ-0074 (no global route tree
+# for a net) on run route-s2's routed database.
 
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] route.tcl]
 source [file join [file dirname [info script]] hold_fix.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+
+# ----------------------------------------------------------------------------
+# Setup: buffers on the slow wires
+# ----------------------------------------------------------------------------
+
+# Span of a net's pins (half the perimeter of their box), in um
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc late_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# The stages of the paths to the endpoints below the margin whose gate
+# takes longer than stage_delay on a net whose pins span more than span,
+# as a dict from the driver's pin name to {pin net delay span}. Buffers of
+# four or more drives are left, since a buffer beside them gains nothing.
+proc slow_wire_stages {margin stage_delay span} {
+    # The pins of every path first: reading an arrival frees the path ends
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        lappend paths [lreverse [[$path_end path] pins]]
+    }
+    set stages [dict create]
+    foreach pins $paths {
+        set previous ""
+        foreach pin $pins {
+            if {$previous ne "" && ![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"
+                && [get_full_name [$pin instance]] eq [get_full_name [$previous instance]]} {
+                set delay [expr {[late_arrival $pin] - [late_arrival $previous]}]
+                set iterm [sta::sta_to_db_pin $pin]
+                set net   [$iterm getNet]
+                set master [[$iterm getInst] getMaster]
+                if {$delay > $stage_delay && [$net getSigType] eq "SIGNAL"
+                    && ![regexp {_buf_(4|8|16)$} [$master getName]]} {
+                    set wire [net_span $net]
+                    if {$wire > $span} {
+                        dict set stages [get_full_name $pin] [list $pin $net $delay $wire]
+                    }
+                }
+            }
+            set previous $pin
+        }
+    }
+    return $stages
+}
+
+proc report_worst_setup_stages {margin} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        incr count
+    }
+    puts [format "Setup: %d endpoints below %.3f ns" $count $margin]
+    report_checks -path_delay max -group_path_count 1 -format full -fields {capacitance slew fanout}
+}
+
+# A buffer beside each slow driver takes over all of its loads, so that the
+# gate drives a short wire and the buffer the long one
+proc buffer_slow_wires {margin stage_delay span cell} {
+    set stages [slow_wire_stages $margin $stage_delay $span]
+    set added 0
+    foreach name [lsort [dict keys $stages]] {
+        lassign [dict get $stages $name] pin net delay wire
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+            puts [format "Wire buffer: %s skipped, its net has no cell loads or drives a port" $name]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        incr added
+        insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name eco_wire_$added -net_name eco_wire_net_$added
+        puts [format "Wire buffer: %s took %.3f ns on %.1f um of pin span, %d loads: %s" \
+                  $name $delay $wire [llength $loads] $cell]
+    }
+    puts "Wire buffer: [dict size $stages] slow stages, $added buffers"
+    return $added
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
 
 open_tree_stage 5_2_drt.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -33,10 +141,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_misses [llength [hold_fix_endpoints $::env(TIMING_ECO_HOLD_MARGIN)]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_wns [sta::worst_slack -max]
+report_worst_setup_stages $::env(SETUP_SLACK_MARGIN)
 puts [format "Routed: %d endpoints below %.3f ns of hold, setup WNS %.3f ns" \
     $hold_misses $::env(TIMING_ECO_HOLD_MARGIN) $setup_wns]
 
-if {$hold_misses == 0 && $setup_wns >= 0} {
+if {$hold_misses == 0 && $setup_wns >= $::env(SETUP_SLACK_MARGIN)} {
     puts "Timing ECO: nothing to mend"
     file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_3_eco.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
@@ -60,8 +169,10 @@ global_route -start_incremental
 # The legalizer must be set up before insert_buffer places a cell
 detailed_placement
 
-if {$setup_wns < 0} {
-    repair_setup_rounds $::env(TIMING_ECO_REPAIR_MINUTES)
+set wire_buffers 0
+if {$setup_wns < $::env(SETUP_SLACK_MARGIN)} {
+    set wire_buffers [buffer_slow_wires $::env(SETUP_SLACK_MARGIN) $::env(TIMING_ECO_STAGE_DELAY) \
+                          $::env(TIMING_ECO_SPAN) $::env(TIMING_ECO_BUFFER)]
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 set delay_cells [repair_hold_leftovers hold_eco $::env(TIMING_ECO_HOLD_MARGIN) $::env(HOLD_FIX_CELL) \
@@ -85,7 +196,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "Timing ECO: [llength $changed] new or resized cells, $delay_cells delay cells"
+puts "Timing ECO: [llength $changed] new or resized cells, $wire_buffers wire buffers, $delay_cells delay cells"
 
 # Every net on a pin of a changed cell loses its wires, and so does every
 # net whose pins moved

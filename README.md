@@ -155,9 +155,11 @@ is not in the sign-off bench's list, which it would take past 40 s, and is
 the power workload of the power-virus ECO. `make correlate-rc RC_RUN=name`
 fits the layers' wire capacitance on a routed build's extraction and
 writes `flow/scripts/set_rc.tcl`, which every stage reads (generated from
-run route-s2). `make eco-timing` mends hold and setup on the routed wires
-by ECO; it is outside the chain to the final stage, since its first try
-stopped in setup repair. `make signoff` ran once (run route-s2); in run
+run route-s2). After detailed routing, the timing ECO stage (`make eco-timing`,
+part of the chain to the final stage) times the routed wires on their
+extraction, puts a buffer beside each slow gate that drives a long wire on
+a path below the setup margin and a delay cell ahead of each hold miss,
+and routes the changed nets again. `make signoff` ran once (run route-s2); in run
 route-s3 the sign-off command ran in two parts and the own checks after it
 (`make signoff-checks`); `make eco` and `make views` have not yet run to
 their end. The own checks run outside CI.
