@@ -197,7 +197,8 @@ $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/5_1_1_grt | $(RESULTS)/4_cts.odb
 	$(call run_stage,5_1_1_grt,global_route)
 
 $(STAMPS)/5_1_2_repair: $(STAMPS)/5_1_1_grt $(SCRIPTS)/global_route_repair.tcl $(SCRIPTS)/hold_fix.tcl \
-                        $(SCRIPTS)/record_balance.tcl $(SCRIPTS)/shift_hold_fix.tcl flow/sdc/shift.sdc $(COMMON) FORCE
+                        $(SCRIPTS)/record_balance.tcl $(SCRIPTS)/leaf_balance.tcl $(SCRIPTS)/shift_hold_fix.tcl \
+                        flow/sdc/shift.sdc $(COMMON) FORCE
 	$(call update_stamp,Routing)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_2_repair | $(RESULTS)/5_1_1_grt.odb
 	$(call run_stage,5_1_2_repair,global_route_repair)
@@ -234,25 +235,31 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # fixed, so that the fill does not depend on the machine.
 FILL_PARTS = 8
 
+# GDS of a flow variant: $(1) its results, $(2) its logs, $(3) its call of
+# the stock flow, $(4) the stage's name
+define stream_gds
+	@mkdir -p $(2)
+	@start=$$(date +%s); \
+	$(3) do-klayout_tech do-klayout do-gds-merged > $(2)/$(4).log; \
+	die=$$(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units; exit}' $(1)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_1_sealed.gds \
+	    -rd width=$$die -rd height=$$die >> $(2)/$(4).log 2>&1; \
+	seq 0 $$(( $(FILL_PARTS) - 1 )) | xargs -P $(NUM_CORES) -I {} \
+	    klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(1)/6_1_sealed.gds -rd topcell=tca_chip \
+	    -rd part={} -rd parts=$(FILL_PARTS) -rd output=$(1)/6_1_fill_{}.gds -rd log=$(2)/$(4)_fill_{}.log \
+	    || { tail -n 20 $(2)/$(4)_fill_*.log; exit 1; }; \
+	cat $$(seq -f '$(2)/$(4)_fill_%g.log' 0 $$(( $(FILL_PARTS) - 1 ))) >> $(2)/$(4).log; \
+	klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(1)/6_1_sealed.gds -rd topcell=tca_chip \
+	    -rd parts_list="$$(seq -f '$(1)/6_1_fill_%g.gds' 0 $$(( $(FILL_PARTS) - 1 )) | tr '\n' ' ')" \
+	    -rd output=$(1)/6_final.gds 2>&1 | tee -a $(2)/$(4).log; \
+	echo "$(4) $$(( $$(date +%s) - start )) s" | tee -a $(2)/stage_times.txt
+endef
+
 $(STAMPS)/6_2_gds: $(STAMPS)/6_1_final $(SCRIPTS)/fill.py FORCE
 	$(call update_stamp,Finishing)
 $(RESULTS)/6_final.gds: $(STAMPS)/6_2_gds | $(RESULTS)/6_final.def
-	@mkdir -p $(LOGS)
-	@start=$$(date +%s); \
-	$(ORFS) do-klayout_tech do-klayout do-gds-merged > $(LOGS)/6_2_gds.log; \
-	die=$$(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units; exit}' $(RESULTS)/6_final.def); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_1_sealed.gds \
-	    -rd width=$$die -rd height=$$die >> $(LOGS)/6_2_gds.log 2>&1; \
-	seq 0 $$(( $(FILL_PARTS) - 1 )) | xargs -P $(NUM_CORES) -I {} \
-	    klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
-	    -rd part={} -rd parts=$(FILL_PARTS) -rd output=$(RESULTS)/6_1_fill_{}.gds -rd log=$(LOGS)/6_2_fill_{}.log \
-	    || { tail -n 20 $(LOGS)/6_2_fill_*.log; exit 1; }; \
-	cat $$(seq -f '$(LOGS)/6_2_fill_%g.log' 0 $$(( $(FILL_PARTS) - 1 ))) >> $(LOGS)/6_2_gds.log; \
-	klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
-	    -rd parts_list="$$(seq -f '$(RESULTS)/6_1_fill_%g.gds' 0 $$(( $(FILL_PARTS) - 1 )) | tr '\n' ' ')" \
-	    -rd output=$@ 2>&1 | tee -a $(LOGS)/6_2_gds.log; \
-	echo "6_2_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt
+	$(call stream_gds,$(RESULTS),$(LOGS),$(ORFS),6_2_gds)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/tca_chip.lef: $(RESULTS)/6_final.odb
 

@@ -85,15 +85,7 @@ $(ECO_STAMPS)/6_3_gds: $(ECO_STAMPS)/6_2_final $(SCRIPTS)/fill.py FORCE
 	$(update_stamp)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/6_3_gds | $(ECO_RESULTS)/6_final.def
-	@start=$$(date +%s); \
-	$(ECO_ORFS) do-klayout_tech do-klayout do-gds-merged > $(ECO_LOGS)/6_3_gds.log; \
-	die=$$(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units; exit}' $(ECO_RESULTS)/6_final.def); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_1_sealed.gds \
-	    -rd width=$$die -rd height=$$die >> $(ECO_LOGS)/6_3_gds.log 2>&1; \
-	klayout -b -r $(CURDIR)/$(SCRIPTS)/fill.py -rd input=$(ECO_RESULTS)/6_1_sealed.gds -rd topcell=tca_chip \
-	    -rd output=$@ 2>&1 | tee -a $(ECO_LOGS)/6_3_gds.log; \
-	echo "6_3_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/stage_times.txt
+	$(call stream_gds,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_ORFS),6_3_gds)
 
 # Liberty timing models, one corner to a session
 $(ECO_STAMPS)/6_4_abstract: $(ECO_STAMPS)/6_2_final $(SCRIPTS)/abstract.tcl FORCE

@@ -192,6 +192,16 @@ export HOLD_FIX_ROUNDS     = 3
 # measures it, for the record port's balance on the global routes
 export RECORD_BALANCE_STEP = 0.096
 
+# Balance of clk on the global routes. A clock net with more wire delay
+# (ns) than the limit gets a repeater for each cluster of its loads beyond
+# the reach (um). Each round then brings the sinks into the window (ns).
+# The tree stage, on placement wires, put a sink within 0.15 ns (one sigma)
+# of its routed arrival in run route-s3, and the global routes within 0.07.
+export CLOCK_WIRE_LIMIT     = 0.15
+export CLOCK_REPEATER_REACH = 150
+export CLOCK_LEAF_WINDOW    = 0.25
+export CLOCK_LEAF_ROUNDS    = 2
+
 # Shift mode's constraints, for the scan paths' hold at global route, and
 # the delay cell that its session puts ahead of a scan input. Its paths have
 # 50 ns of period; one sg13g2_dlygate4sd1_1 adds about 0.1 ns at the fast

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] open.tcl]
 # routes. The hold misses that repair left get a delay cell each.
 source [file join [file dirname [info script]] hold_fix.tcl]
 source [file join [file dirname [info script]] record_balance.tcl]
+source [file join [file dirname [info script]] leaf_balance.tcl]
 open_tree_stage 5_1_1_grt.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -20,6 +21,29 @@ if {![grt::have_routes]} {
 estimate_parasitics -global_routing
 report_corners "Timing on the final global routes"
 report_worst_paths "Worst paths on the final global routes"
+
+# ----------------------------------------------------------------------------
+# clk balance
+# ----------------------------------------------------------------------------
+
+# The tree is balanced on these routes before any data repair, so that the
+# setup repair, the record port balance and the hold fix below all see its
+# final arrivals. The first legalization readies insert_buffer.
+route_changes 5_1_congestion_final.rpt
+if {[leaf_split_long_nets $::env(CLOCK_WIRE_LIMIT) $::env(CLOCK_REPEATER_REACH)] > 0} {
+    route_changes 5_1_congestion_final.rpt
+}
+for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
+    if {[leaf_balance $::env(CLOCK_LEAF_WINDOW)] == 0} {
+        break
+    }
+    route_changes 5_1_congestion_final.rpt
+}
+report_corners "Timing after the clk balance"
+
+# ----------------------------------------------------------------------------
+# Data repair
+# ----------------------------------------------------------------------------
 
 # The incremental route after the first repair can detour a new net through
 # crowded lane logic: in the first pass with fitted wire capacitance a
