@@ -431,6 +431,7 @@ signoff-checks:
 	@failed=""; \
 	$(SUBMAKE) check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
 	$(SUBMAKE) check-xprop || failed="$$failed check-xprop"; \
+	$(SUBMAKE) check-rtl || failed="$$failed check-rtl"; \
 	$(SUBMAKE) check-xprop XPROP_NETLIST=$(RESULTS)/6_final.v XPROP_WORK=build/checks/xprop_final \
 	    || failed="$$failed check-xprop-final"; \
 	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \

@@ -5,7 +5,7 @@
 CHECK_DIR ?= $(CURDIR)/build/checks
 RUN_CHECK  = $(CURDIR)/scripts/run_check.sh
 
-.PHONY: check-scan check-xprop check-skew check-utilization check-reserved check-antenna check-virus
+.PHONY: check-scan check-xprop check-rtl check-skew check-utilization check-reserved check-antenna check-virus
 
 
 # ----------------------------------------------------------------------------
@@ -34,6 +34,17 @@ XPROP_WORK    ?= $(CHECK_DIR)/xprop
 check-xprop:
 	$(RUN_CHECK) check-xprop $(XPROP_SECONDS) scripts/check_xprop.sh $(XPROP_NETLIST) $(XPROP_WORK) \
 	    $(XPROP_RUN_US) $(XPROP_STREAMS)
+
+# ----------------------------------------------------------------------------
+# Netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# Registers pair by name, and each next state and output is proved with ABC.
+# About ten minutes and 3.5 GB on one core.
+RTL_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+check-rtl:
+	FLOW_HOME=$(FLOW_HOME) $(RUN_CHECK) check-rtl 1800 scripts/check_rtl.sh $(RTL_NETLIST) $(CHECK_DIR)/rtl
 
 # ----------------------------------------------------------------------------
 # Core skew

@@ -110,7 +110,7 @@ run's global routes), which has not run through.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
 | `flow/` | ORFS settings, constraints by mode (`flow/sdc/`) and the Tcl stages |
-| `scripts/` | own checks: floorplan, scan shift, four-state simulation, skew, utilization, reserved positions, antennas, virus power |
+| `scripts/` | own checks: floorplan, scan shift, four-state simulation, netlist against the RTL, skew, utilization, reserved positions, antennas, virus power |
 | `signoff/` | sign-off configuration, locked limits, crossings, pending list |
 | `doc/` | specification (reStructuredText) |
 | `runs/` | run table and records |
@@ -143,7 +143,10 @@ and every later stage with it.
 
 `make signoff` runs every check of `signoff run signoff/tca_chip.toml` and
 then the project's own checks on the final database: `check-scan`,
-`check-xprop` on the synthesized and the final netlists, `check-skew` on the
+`check-xprop` on the synthesized and the final netlists, `check-rtl` (the
+synthesized netlist proved against the RTL register by register, which
+stands in for the sign-off command's `rtl` check, see signoff/pending),
+`check-skew` on the
 extracted parasitics, `check-utilization`, `check-reserved` (no signal shape
 inside a reserved strap position or above Metal5) and `check-antenna` (the kit's antenna
 deck on the GDS with each diode counted only where it protects the judged
