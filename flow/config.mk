@@ -211,13 +211,16 @@ export SHIFT_SDC_FILE       = $(FLOW_DIR)/sdc/shift.sdc
 export SHIFT_HOLD_FIX_CELL  = sg13g2_dlygate4sd3_1
 export SHIFT_HOLD_FIX_DELAY = 1.0
 
-# The timing ECO on the routed wires mends hold below this margin with the
-# same delay cells. On the paths below the setup margin, a gate that takes
-# longer than the stage delay (ns) on a net whose pins span more than the
-# span (um) gets a buffer beside it. In run route-s3 the worst paths had
-# four single-drive gates of 1.2 to 1.7 ns each on 170 to 284 um of span,
-# and no other stage over 0.45 ns.
-export TIMING_ECO_HOLD_MARGIN = 0.05
+# The timing ECO on the routed wires mends hold below this margin with a
+# delay cell of the given slow delay (ns) where setup allows it, and with
+# the shorter one of the global route elsewhere. On the paths below the
+# setup margin, a gate that takes longer than the stage delay (ns) on a net
+# whose pins span more than the span (um) gets a buffer beside it. In run
+# route-s3 the worst paths had four single-drive gates of 1.2 to 1.7 ns
+# each on 170 to 284 um of span, and no other stage over 0.45 ns.
+export TIMING_ECO_HOLD_MARGIN     = 0.05
+export TIMING_ECO_HOLD_CELL       = sg13g2_dlygate4sd3_1
+export TIMING_ECO_HOLD_CELL_DELAY = 1.0
 export TIMING_ECO_STAGE_DELAY = 0.6
 export TIMING_ECO_SPAN        = 60
 export TIMING_ECO_BUFFER      = sg13g2_buf_4

@@ -323,6 +323,17 @@ lvs had not finished 2 h 24 min in (lvs was still extracting) and were
 stopped then, with the strict antenna deck of ``check-antenna``, to give a
 last CI run the machine before the session ended.
 
+A third part ran drc and lvs again on the same GDS (``signoff run
+signoff/tca_chip.toml -j 10 --only drc,lvs``, own output folder), beside a
+second pass of the flow, a timing ECO trial and two investigations, so its
+times are long. lvs passed every item (25 of 26, the last being the stale
+pending row of this run's first part, since removed) in 5,844 s, of which
+Magic's extraction of the flat top took about 76 min. Of the drc deck,
+front, wells, density and extra1 to extra5 reported no marker; back
+reported only the 942 Pad.fR markers of the kit's bond pads against their
+I/O cells, which the check notes and does not count. extra0 ran on alone
+at one thread (section 8).
+
 The own checks (``make signoff-checks``) on the final database:
 
 ======================  =======  ==============================================

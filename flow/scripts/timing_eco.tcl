@@ -174,9 +174,15 @@ if {$setup_wns < $::env(SETUP_SLACK_MARGIN)} {
     set wire_buffers [buffer_slow_wires $::env(SETUP_SLACK_MARGIN) $::env(TIMING_ECO_STAGE_DELAY) \
                           $::env(TIMING_ECO_SPAN) $::env(TIMING_ECO_BUFFER)]
 }
+# The longer delay cell goes wherever setup allows it, and the shorter one
+# elsewhere. On route-s3's routed database one sg13g2_dlygate4sd1_1 ahead
+# of an SRAM data input left its hold at -0.064 ns from -0.067 ns, since
+# the sharper slew at the pin raised the macro's hold time.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set delay_cells [repair_hold_leftovers hold_eco $::env(TIMING_ECO_HOLD_MARGIN) $::env(HOLD_FIX_CELL) \
-                     $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
+set delay_cells [repair_hold_leftovers hold_eco $::env(TIMING_ECO_HOLD_MARGIN) $::env(TIMING_ECO_HOLD_CELL) \
+                     $::env(TIMING_ECO_HOLD_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
+incr delay_cells [repair_hold_leftovers hold_eco $::env(TIMING_ECO_HOLD_MARGIN) $::env(HOLD_FIX_CELL) \
+                      $::env(HOLD_FIX_CELL_DELAY) $::env(SETUP_SLACK_MARGIN)]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # New cells and cells of another size may move; the rest stay locked
