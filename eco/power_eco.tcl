@@ -426,7 +426,7 @@ foreach net [dict keys $touched] {
 }
 puts "Nets to reroute: [dict size $touched]"
 
-filler_placement $::env(FILL_CELLS)
+place_fill
 check_placement -verbose
 
 if {!$::env(ECO_ROUTE)} {

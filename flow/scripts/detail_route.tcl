@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 # Plain fill cells only: the kit's decap cells break M1.b beside some
 # neighbours. Placed before routing, the fill cells are routed around.
-filler_placement $::env(FILL_CELLS)
+place_fill
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

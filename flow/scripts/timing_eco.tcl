@@ -229,7 +229,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_ec
 # Route
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+place_fill
 check_placement -verbose
 
 detailed_route_with_antennas $::env(REPORTS_DIR)/5_3_eco_drc.rpt $::env(DRT_ANTENNA_ITERATIONS) \
