@@ -263,6 +263,20 @@ in its folder) flattens it and runs Yosys's coarse synthesis and ``opt
 that is what leaves these points unproved has not been tested. The cause is
 not found yet.
 
+After the run, the two synthesized netlists were compared module by
+module. Only ``tca_core`` (the kept synchronizers, and ``mp_clk`` no longer
+merged with the timebase's cadence register) and the three search units
+differ; the search units hold the same 911 registers, mapped differently.
+Yosys proofs with the registers paired by name, from free states, found
+each lane's search unit (2,790 of 2,790 points) and ``tca_core`` (4,750 of
+4,750) equal to route-s2's netlist, which passed the check, so the points
+that the check leaves are not functional differences. The check's ABC run
+on this netlist used a conflict limit of 100, where the run on route-s2's
+used 3,000. The item is listed as a fault of the command, with the
+project's own ``check-rtl`` (the synthesized netlist proved against the
+RTL, 97,815 of 97,815 bits; it fails on a netlist with one search-unit
+gate changed) and ``equiv`` standing in.
+
 6 Stage times
 =============
 
@@ -331,8 +345,14 @@ pending row of this run's first part, since removed) in 5,844 s, of which
 Magic's extraction of the flat top took about 76 min. Of the drc deck,
 front, wells, density and extra1 to extra5 reported no marker; back
 reported only the 942 Pad.fR markers of the kit's bond pads against their
-I/O cells, which the check notes and does not count. extra0 ran on alone
-at one thread (section 8).
+I/O cells, which the check notes and does not count. extra0, at one
+thread, took 15,270 s and found 17 ``pSD.k`` markers (min. pSD area 0.25
+um2), each 0.62 by 0.36 um at x = 2126.8 um: a pair of ``sg13g2_fill_1``
+stacked across a row edge in the one-site gap between a strap keep-out and
+the end of a row beside lane 1's SRAMs, with no cell on either side. The
+fill step now takes such cells out again (commit a897664; 99 on this
+database). The part's verdict was ``OPEN drc 3 of 4 items passed`` (the
+open item being this run's pending row).
 
 The own checks (``make signoff-checks``) on the final database:
 
@@ -368,6 +388,10 @@ check-antenna           stopped  the strict deck had not ended after about
   and hold +0.094 ns at the slow corner, but the registers still spread
   3.532 to 4.494 ns, since single registers lie far from their group's
   median. It needs the leaves as well before it goes into the flow.
+  It was replaced after this run by ``leaf_balance.tcl`` (commit 038efac),
+  which balances node by node down to the leaves: on a copy of this run's
+  global-route database the sinks spread 0.342 ns at the slow corner
+  (0.961 ns before) and 0.220 ns at the fast one.
 * Detours. The incremental routes after repair detour new nets through
   crowded lane logic (30 nets over three times their bounding box).
   Design repair on the final routes mends their slew; the detours
