@@ -236,9 +236,13 @@ routing is the longest stage (90 min), then the global route's sessions
 ===========================
 
 * The last setup endpoint and the last hold endpoint: the ECO's longer
-  delay cell (commit ea8e6db) is for the hold one; the setup one is a
-  further slow stage on lane 1's configuration read, which a second
-  pass of the ECO's wire buffers would reach.
+  delay cell (commit ea8e6db) is for the hold one. On the setup path a
+  ``sg13g2_nor4_2`` of lane 1's configuration read takes 2.006 ns on 152
+  fF; it was not among the ECO's 53 buffered stages (in route-s3's trial
+  the same gate was buffered). Either its path was above the ECO's
+  margin when the stage timed it or the gate was faster before the
+  reroute; the stage's log does not tell which. A second round of the
+  ECO's timing after its own route would reach it.
 * Core skew: ``leaf_balance.tcl`` (commit 038efac) goes into the global
   route's repair session; it reached 0.342 ns on route-s3's global routes,
   and the routed arrivals scatter about 0.07 ns (one sigma) around the
