@@ -248,7 +248,13 @@ routing is the longest stage (90 min), then the global route's sessions
   and the routed arrivals scatter about 0.07 ns (one sigma) around the
   global-route ones.
 * Clock slew: six clock pins over 150 ps at the typical corner, the worst
-  (224.95 ps) on a lane 2 configuration register.
+  (224.95 ps) on a lane 2 configuration register. All six hang on leaf nets
+  of clock gate subtrees (``clock_gate_leaf_1307``, ``_808``, ``_1205``,
+  ``_205`` and ``_1409``, each an ``sg13g2_buf_8`` with six or seven loads),
+  read from the final database with the typical SPEF in a session of its
+  own. The repeaters that ``leaf_balance.tcl`` puts on clock nets with over
+  0.15 ns of wire are meant for such nets; whether they reach these five is
+  not yet known.
 * drc: the one-site fill cells of route-s3's 17 pSD.k markers are taken
   out by the fill step since commit a897664.
 * Time: from synthesis to the GDS 3 h 39 min on a shared machine. With
