@@ -18,7 +18,8 @@ proc place_fill {} {
     }
     set removed 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne [lindex $::env(FILL_CELLS) end]} {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER" || [$master getWidth] != [[$master getSite] getWidth]} {
             continue
         }
         set box [$inst getBBox]
