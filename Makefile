@@ -404,8 +404,11 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 
 # Every check of the sign-off command in both modes and at all three
-# corners, then the own checks on the final database. Each step runs even
-# when one before it fails, and the target fails if any of them did.
+# corners, and beside it the own checks on the final database (they read
+# only the flow's results, and the command's drc and lvs, at one or two
+# threads each, are its longest part). Each step runs even when one before
+# it fails, and the target fails if any of them did. The command's output
+# goes to its own log, which is printed when it ends.
 SIGNOFF_OUT = build/signoff/full
 
 # Through a variable of its own, so that make -n lists these steps instead of
@@ -415,16 +418,20 @@ FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESUL
 
 .PHONY: signoff signoff-checks
 
-SIGNOFF_CORES ?= 14
+SIGNOFF_CORES ?= 10
+SIGNOFF_LOG    = $(LOGS)/7_signoff.log
 
 signoff: gds
 	@failed=""; \
 	start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
-	start=$$(date +%s); \
-	$(SUBMAKE) signoff-checks || failed="$$failed own-checks"; \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; \
+	  rc=$$?; echo "7_signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/stage_times.txt; exit $$rc ) & \
+	command_pid=$$!; \
+	$(SUBMAKE) signoff-checks ANTENNA_THREADS=4 || failed="$$failed own-checks"; \
 	echo "7_own_checks $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
+	wait $$command_pid || failed="$$failed signoff"; \
+	cat $(SIGNOFF_LOG); \
+	grep '^7_signoff' $(LOGS)/stage_times.txt | tail -1; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-checks:

@@ -62,6 +62,18 @@ text   = ["if (rec_channel != 2'd3) begin"]
 reason = "the formatter addresses local channels 0 to 2 only, so rec_channel is never 3"
 
 # ----------------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as the command's release bars leave
+# them out for a design of over 10,000 cells (the command prints this on
+# every run). At one thread their first part alone took over four hours on
+# run route-s3's GDS, where it found 17 pSD.k markers at lone one-site fill
+# cells, which the fill step has taken out since.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Power for the static IR of the frozen design
 # ----------------------------------------------------------------------------
 
