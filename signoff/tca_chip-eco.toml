@@ -2,7 +2,7 @@
 # tca_chip-eco.toml: sign-off of the power-virus ECO
 # ============================================================================
 
-include = ["signoff/tca_chip.limits.toml", "signoff/tca_chip.crossings.toml"]
+include = ["signoff/tca_chip.limits.toml", "signoff/tca_chip.crossings.toml", "signoff/tca_chip.setup.toml"]
 design  = "design.json"
 patience = 4
 
@@ -16,8 +16,15 @@ synth = "$frozen/1_2_yosys.v"
 odb   = "$eco/6_final.odb"
 gds   = "$eco/6_final.gds"
 
+# The virus run's windows of every channel tracking and searching, with the
+# record port streaming; its first epoch keeps the reset length and is left
+# out, as in the tracking run of the frozen design
 [power]
 workload = "+test=virus"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+from_ns  = "virus_window_start_ns"
+to_ns    = "virus_window_end_ns"
 
 # Static drop is linear in current, so the specification's 2% at 1.25
 # times the virus power is 1.6% at the virus power. The bar is a goal on
@@ -45,36 +52,3 @@ needs   = ["build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb"]
 build   = "env PROBE_PLACE=inside PROBE_DB_IN=build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb PROBE_DB_OUT=build/flow/results/ihp-sg13g2/tca_chip/base/6_final.odb openroad -no_init -threads 1 -exit tests/faults/reserved_wire.tcl"
 command = "make check-reserved"
 says    = "signal shapes inside"
-
-# ----------------------------------------------------------------------------
-# Macros, modes and corners, as for the frozen design
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc  = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/sdc/shift.sdc"]
-
-[[corner]]
-name      = "slow_1p08V_125C"
-role      = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-role      = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-role      = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_m40C.lib"]
