@@ -376,16 +376,67 @@ foreach inst [$block getInsts] {
     }
 }
 # set_placement_padding looks instances up by name and misses the escaped
-# names of the tree's buffers, so the padding goes on the instances directly
-foreach inst $spread {
-    dpl::set_padding_inst $inst $::env(ECO_CLOCK_PADDING) $::env(ECO_CLOCK_PADDING)
+# names of the tree's buffers, so the padding goes on the instances directly.
+# A buffer that finds no free sites with its padding within the reach (seven
+# balance buffers of run route-s4's database) stays where it stood: the
+# legalizer names it in its report, every buffer goes back to its place,
+# and the rest are legalized again without it.
+proc spread_buffers {spread start_place report} {
+    file delete -force $report
+    foreach inst $spread {
+        dpl::set_padding_inst $inst $::env(ECO_CLOCK_PADDING) $::env(ECO_CLOCK_PADDING)
+    }
+    set failed [catch {detailed_placement -max_displacement $::env(ECO_CLOCK_REACH) \
+                           -report_file_name $report} message]
+    foreach inst $spread {
+        dpl::set_padding_inst $inst 0 0
+    }
+    if {!$failed} {
+        return {}
+    }
+    if {![file exists $report]} {
+        utl::error FLW 706 "Clock spreading: the legalization failed without a report: $message"
+    }
+    set fp [open $report r]
+    set text [read $fp]
+    close $fp
+    set stuck {}
+    foreach inst $spread {
+        if {[string first "\"[$inst getName]\"" $text] >= 0} {
+            lappend stuck $inst
+        }
+    }
+    if {[llength $stuck] == 0} {
+        utl::error FLW 707 "Clock spreading: the legalization failed and its report names no bunched buffer: $message"
+    }
+    foreach inst $spread {
+        $inst setLocation {*}[dict get $start_place $inst]
+        $inst setPlacementStatus PLACED
+    }
+    return $stuck
 }
-detailed_placement -max_displacement $::env(ECO_CLOCK_REACH)
+
+set report $::env(REPORTS_DIR)/6_1_eco_spread.json
+set stuck_all {}
+for {set round 1} {$round <= 3} {incr round} {
+    set stuck [spread_buffers $spread $start_place $report]
+    if {[llength $stuck] == 0} {
+        break
+    }
+    puts "Clock spreading: [llength $stuck] buffers find no free sites within\
+          $::env(ECO_CLOCK_REACH) um and stay: [lsort [lmap inst $stuck {$inst getName}]]"
+    foreach inst $stuck {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        set spread [lsearch -all -inline -not -exact $spread $inst]
+        lappend stuck_all $inst
+    }
+}
+if {[llength $stuck] > 0} {
+    utl::error FLW 708 "Clock spreading: the legalization still failed after three rounds"
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
-}
-foreach inst $spread {
-    dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
 

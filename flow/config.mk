@@ -229,6 +229,16 @@ export TIMING_ECO_BUFFER      = sg13g2_buf_4
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The timing ECO reads up to this many paths to each endpoint below the
+# setup margin. In run route-s4 the one setup miss left after the ECO was
+# the second path to its endpoint, whose worst path the ECO had mended (53
+# slow stages from one path to each endpoint).
+export TIMING_ECO_PATHS = 10
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 

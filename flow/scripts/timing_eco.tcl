@@ -50,15 +50,17 @@ proc late_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
-# The stages of the paths to the endpoints below the margin whose gate
-# takes longer than stage_delay on a net whose pins span more than span,
-# as a dict from the driver's pin name to {pin net delay span}. Buffers of
-# four or more drives are left, since a buffer beside them gains nothing.
-proc slow_wire_stages {margin stage_delay span} {
+# The stages of the paths below the margin (up to count of them to each
+# endpoint) whose gate takes longer than stage_delay on a net whose pins
+# span more than span, as a dict from the driver's pin name to {pin net
+# delay span}. Buffers of four or more drives are left, since a buffer
+# beside them gains nothing.
+proc slow_wire_stages {margin stage_delay span count} {
     # The pins of every path first: reading an arrival frees the path ends
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
-                          -group_path_count 100000 -endpoint_path_count 1] {
+                          -group_path_count 1000000 -endpoint_path_count $count \
+                          -unique_paths_to_endpoint] {
         lappend paths [lreverse [[$path_end path] pins]]
     }
     set stages [dict create]
@@ -97,8 +99,8 @@ proc report_worst_setup_stages {margin} {
 
 # A buffer beside each slow driver takes over all of its loads, so that the
 # gate drives a short wire and the buffer the long one
-proc buffer_slow_wires {margin stage_delay span cell} {
-    set stages [slow_wire_stages $margin $stage_delay $span]
+proc buffer_slow_wires {margin stage_delay span count cell} {
+    set stages [slow_wire_stages $margin $stage_delay $span $count]
     set added 0
     foreach name [lsort [dict keys $stages]] {
         lassign [dict get $stages $name] pin net delay wire
@@ -172,7 +174,7 @@ detailed_placement
 set wire_buffers 0
 if {$setup_wns < $::env(SETUP_SLACK_MARGIN)} {
     set wire_buffers [buffer_slow_wires $::env(SETUP_SLACK_MARGIN) $::env(TIMING_ECO_STAGE_DELAY) \
-                          $::env(TIMING_ECO_SPAN) $::env(TIMING_ECO_BUFFER)]
+                          $::env(TIMING_ECO_SPAN) $::env(TIMING_ECO_PATHS) $::env(TIMING_ECO_BUFFER)]
 }
 # The longer delay cell goes wherever setup allows it, and the shorter one
 # elsewhere. On route-s3's routed database one sg13g2_dlygate4sd1_1 ahead
