@@ -364,9 +364,11 @@ if {$::env(ECO_ROUTE)} {
 # Only the bunched buffers may move. Every other placed cell is locked
 # around the legalization, which then moves each bunched buffer to free
 # sites far enough from its neighbours to meet its padding.
-set start_place [dict create]
+set start_place  [dict create]
+set start_orient [dict create]
 foreach inst $spread {
-    dict set start_place $inst [$inst getLocation]
+    dict set start_place  $inst [$inst getLocation]
+    dict set start_orient $inst [$inst getOrient]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -380,8 +382,10 @@ foreach inst [$block getInsts] {
 # A buffer that finds no free sites with its padding within the reach (seven
 # balance buffers of run route-s4's database) stays where it stood: the
 # legalizer names it in its report, every buffer goes back to its place,
-# and the rest are legalized again without it.
-proc spread_buffers {spread start_place report} {
+# and the rest are legalized again without it. Each goes back with its
+# orientation too, since the legalizer flips a cell that it moves to a row
+# of the other orientation, and a flipped cell's supply pins miss the rails.
+proc spread_buffers {spread start_place start_orient report} {
     file delete -force $report
     foreach inst $spread {
         dpl::set_padding_inst $inst $::env(ECO_CLOCK_PADDING) $::env(ECO_CLOCK_PADDING)
@@ -410,6 +414,7 @@ proc spread_buffers {spread start_place report} {
         utl::error FLW 707 "Clock spreading: the legalization failed and its report names no bunched buffer: $message"
     }
     foreach inst $spread {
+        $inst setOrient [dict get $start_orient $inst]
         $inst setLocation {*}[dict get $start_place $inst]
         $inst setPlacementStatus PLACED
     }
@@ -419,7 +424,7 @@ proc spread_buffers {spread start_place report} {
 set report $::env(REPORTS_DIR)/6_1_eco_spread.json
 set stuck_all {}
 for {set round 1} {$round <= 3} {incr round} {
-    set stuck [spread_buffers $spread $start_place $report]
+    set stuck [spread_buffers $spread $start_place $start_orient $report]
     if {[llength $stuck] == 0} {
         break
     }
