@@ -197,8 +197,12 @@ export RECORD_BALANCE_STEP = 0.096
 # the reach (um). Each round then brings the sinks into the window (ns).
 # The tree stage, on placement wires, put a sink within 0.15 ns (one sigma)
 # of its routed arrival in run route-s3, and the global routes within 0.07.
-export CLOCK_WIRE_LIMIT     = 0.15
-export CLOCK_REPEATER_REACH = 150
+# A clock net whose slew at a register or macro clock pin exceeds the slew
+# limit (ns, at the session's slow corner, whose slews exceed the typical
+# ones at which the 150 ps limit holds) is split in the same way.
+export CLOCK_WIRE_LIMIT      = 0.15
+export CLOCK_SINK_SLEW_LIMIT = 0.15
+export CLOCK_REPEATER_REACH  = 150
 export CLOCK_LEAF_WINDOW    = 0.25
 export CLOCK_LEAF_ROUNDS    = 2
 

@@ -30,7 +30,8 @@ report_worst_paths "Worst paths on the final global routes"
 # setup repair, the record port balance and the hold fix below all see its
 # final arrivals. The first legalization readies insert_buffer.
 route_changes 5_1_congestion_final.rpt
-if {[leaf_split_long_nets $::env(CLOCK_WIRE_LIMIT) $::env(CLOCK_REPEATER_REACH)] > 0} {
+if {[leaf_split_long_nets $::env(CLOCK_WIRE_LIMIT) $::env(CLOCK_REPEATER_REACH) \
+                          $::env(CLOCK_SINK_SLEW_LIMIT)] > 0} {
     route_changes 5_1_congestion_final.rpt
 }
 for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {

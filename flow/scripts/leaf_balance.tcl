@@ -104,13 +104,22 @@ proc leaf_remove_buffer {inst} {
 # Long clock nets
 # ----------------------------------------------------------------------------
 
-# A clock net whose wire delay to a load exceeds the limit gets a repeater
-# for each cluster of its loads beyond reach of its driver, placed at the
+proc leaf_slew {name} {
+    set pin [get_pins $name]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# A clock net whose wire delay to a load exceeds the limit, or whose slew
+# at a register or macro clock pin exceeds slew_limit, gets a repeater for
+# each cluster of its loads beyond reach of its driver, placed at the
 # cluster's centroid. Trunk, record port branch and balance chains are left
-# alone.
-proc leaf_split_long_nets {limit reach} {
+# alone. In run route-s4 six clock pins missed the 150 ps slew limit at the
+# typical corner, each a configuration register 300 um from the other five
+# loads of its clock gate's leaf buffer, with 0.1 ns of wire delay.
+proc leaf_split_long_nets {limit reach slew_limit} {
     set block [ord::get_db_block]
     set splits {}
+    set slew_nets 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
@@ -136,8 +145,18 @@ proc leaf_split_long_nets {limit reach} {
         set worst [tcl::mathfunc::max {*}[lmap iterm $loads {
             expr {[leaf_arrival [leaf_name $iterm]] - $start}
         }]]
-        if {$worst <= $limit} {
+        set tree_loads [leaf_tree_loads $net]
+        set sink_slew 0.0
+        foreach iterm $loads {
+            if {[lsearch -exact $tree_loads $iterm] < 0} {
+                set sink_slew [expr {max($sink_slew, [leaf_slew [leaf_name $iterm]])}]
+            }
+        }
+        if {$worst <= $limit && $sink_slew <= $slew_limit} {
             continue
+        }
+        if {$worst <= $limit} {
+            incr slew_nets
         }
         lassign [$driver getAvgXY] -> driver_x driver_y
         set far {}
@@ -183,7 +202,8 @@ proc leaf_split_long_nets {limit reach} {
             -location [list [microns [expr {round($x / $count)}]] [microns [expr {round($y / $count)}]]] \
             -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index
     }
-    puts "Leaf balance: [llength $splits] repeaters on clock nets with over $limit ns of wire"
+    puts "Leaf balance: [llength $splits] repeaters on clock nets with over $limit ns of wire\
+          or over $slew_limit ns of slew at a clock pin ($slew_nets nets by their slew alone)"
     return [llength $splits]
 }
 
