@@ -80,11 +80,15 @@ check-utilization:
 # Antennas on the GDS
 # ----------------------------------------------------------------------------
 
+# The deck evaluates its cumulative ratios layer by layer, each in one
+# thread: on run route-s3's GDS it reached the last via layer 70 min in, at
+# 3.6 GB, beside other work. It runs beside the sign-off command's lvs,
+# which takes longer.
 ANTENNA_GDS     ?= $(RESULTS)/6_final.gds
 ANTENNA_THREADS ?= 8
 
 check-antenna:
-	$(RUN_CHECK) check-antenna 5400 scripts/check_antenna.sh $(ANTENNA_GDS) $(CHECK_DIR)/antenna $(ANTENNA_THREADS)
+	$(RUN_CHECK) check-antenna 7200 scripts/check_antenna.sh $(ANTENNA_GDS) $(CHECK_DIR)/antenna $(ANTENNA_THREADS)
 
 # ----------------------------------------------------------------------------
 # Reserved strap positions
