@@ -17,3 +17,4 @@ virus-v2,9512c36,2026-12-25,bench (synthesized netlist),3,,,,,,,,runs/virus-v2.r
 route-s2,a389687,2026-12-25,sign-off run (drc and lvs run again alone),3,-3.816,-498.1,-0.204,0,27390,3328330,152802,runs/route-s2.rst
 route-s3,a1104b7,2026-12-25,sign-off run in two parts (drc and lvs beside),3,-0.423,-1.264,-0.065,0,0,3363520,154540,runs/route-s3.rst
 route-s4,1e61709,2026-12-25,timing ECO and sign-off timing checks,3,-0.022,-0.022,-0.051,0,,3369513,,runs/route-s4.rst
+eco-t2,e2e45cd,2026-12-26,power-virus ECO on route-s4's routed database (finishing-stage timing; virus power and ir),3,-0.416,-3.758,-1.946,,0,,,runs/eco-t2.rst
