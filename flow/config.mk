@@ -238,6 +238,13 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # slow stages from one path to each endpoint).
 export TIMING_ECO_PATHS = 10
 
+# A gate whose output slew exceeds this (ns) on such a wire also gets a
+# buffer, whatever its own delay. In run route-s5 the one setup miss left
+# after the ECO (-0.023 ns) held a sg13g2_and3_2 of 0.570 ns on 306 um and
+# a sg13g2_nand3_1 of 0.565 ns on 182 um, each under the stage delay of
+# 0.6 ns but with 0.57 and 0.61 ns of output slew.
+export TIMING_ECO_STAGE_SLEW = 0.5
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

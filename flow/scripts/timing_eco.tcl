@@ -51,10 +51,10 @@ proc late_arrival {pin} {
 }
 
 # The stages of the paths below the margin (up to count of them to each
-# endpoint) whose gate takes longer than stage_delay on a net whose pins
-# span more than span, as a dict from the driver's pin name to {pin net
-# delay span}. Buffers of four or more drives are left, since a buffer
-# beside them gains nothing.
+# endpoint) whose gate takes longer than stage_delay, or has an output slew
+# over TIMING_ECO_STAGE_SLEW, on a net whose pins span more than span, as a
+# dict from the driver's pin name to {pin net delay span}. Buffers of four
+# or more drives are left, since a buffer beside them gains nothing.
 proc slow_wire_stages {margin stage_delay span count} {
     # The pins of every path first: reading an arrival frees the path ends
     set paths {}
@@ -73,7 +73,9 @@ proc slow_wire_stages {margin stage_delay span count} {
                 set iterm [sta::sta_to_db_pin $pin]
                 set net   [$iterm getNet]
                 set master [[$iterm getInst] getMaster]
-                if {$delay > $stage_delay && [$net getSigType] eq "SIGNAL"
+                set out_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                if {($delay > $stage_delay || $out_slew > $::env(TIMING_ECO_STAGE_SLEW))
+                    && [$net getSigType] eq "SIGNAL"
                     && ![regexp {_buf_(4|8|16)$} [$master getName]]} {
                     set wire [net_span $net]
                     if {$wire > $span} {
