@@ -424,14 +424,14 @@ SIGNOFF_LOG    = $(LOGS)/7_signoff.log
 signoff: gds
 	@failed=""; \
 	start=$$(date +%s); \
-	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; \
-	  rc=$$?; echo "7_signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/stage_times.txt; exit $$rc ) & \
+	( rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || rc=$$?; \
+	  echo "7_signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/stage_times.txt; exit $$rc ) & \
 	command_pid=$$!; \
 	$(SUBMAKE) signoff-checks ANTENNA_THREADS=4 || failed="$$failed own-checks"; \
 	echo "7_own_checks $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
 	wait $$command_pid || failed="$$failed signoff"; \
 	cat $(SIGNOFF_LOG); \
-	grep '^7_signoff' $(LOGS)/stage_times.txt | tail -1; \
+	grep '^7_signoff' $(LOGS)/stage_times.txt | tail -1 || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-checks:

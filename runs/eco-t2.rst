@@ -95,7 +95,7 @@ red) are committed as ``doc/images/tca_chip_ir_virus_before.png`` and
 
 The finishing stage's own report (both corners in one session, so the
 record port's figures carry the two corners' latencies and are judged one
-corner at a time at sign-off) against the same report of route-s4::
+corner at a time at sign-off) against the same report of route-s4:
 
 =======================  ==================  ==================
 Finishing stage          route-s4            after ECO

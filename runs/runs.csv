@@ -18,3 +18,5 @@ route-s2,a389687,2026-12-25,sign-off run (drc and lvs run again alone),3,-3.816,
 route-s3,a1104b7,2026-12-25,sign-off run in two parts (drc and lvs beside),3,-0.423,-1.264,-0.065,0,0,3363520,154540,runs/route-s3.rst
 route-s4,1e61709,2026-12-25,timing ECO and sign-off timing checks,3,-0.022,-0.022,-0.051,0,,3369513,,runs/route-s4.rst
 eco-t2,e2e45cd,2026-12-26,power-virus ECO on route-s4's routed database (finishing-stage timing; virus power and ir),3,-0.416,-3.758,-1.946,,0,,,runs/eco-t2.rst
+route-s5,2921f89,2026-12-26,make signoff from the global route (verdict FAIL on two stale rows; open slack clocks electrical rtl routing),3,-0.023,-0.023,0.039,0,0,3372322,,runs/route-s5.rst
+route-s5 ECO rerun,569372e,2026-12-26,timing ECO again on route-s5's routes and sign-off slack (met),3,met,0,met,0,0,3372577,,runs/route-s5.rst
