@@ -30,7 +30,11 @@ balanced node by node on the global routes: the core skew now passes
 (0.439 ns slow, 0.223 ns fast). At sign-off, setup misses on 1 endpoint by
 0.023 ns, hold is met in both modes at every corner, 2 clock pins exceed
 150 ps of slew by up to 4.85 ps, and one SRAM input slew exceeds its
-limit by 0.003 ns. Figures name the run and the commit whose flow
+limit by 0.003 ns; drc with the kit's main rules and lvs pass. The timing
+ECO with the output-slew criterion of commit 62777e3, run again on
+route-s5's routes, met every slack item at sign-off (route-s5, section 6);
+it has not yet run in a full `make signoff`. Figures name the run and the
+commit whose flow
 produced them; every `signoff` miss stands in `signoff/pending` with its
 figure.
 
