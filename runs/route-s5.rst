@@ -219,9 +219,12 @@ Routing section and every earlier input were unchanged.
   final database (``--only slack,clocks,electrical -j 6``, own output
   folder) gave slack 36 of 37 items, the one failing item being the
   pending row of section 5 (``nothing fails under the pending row``):
-  setup and hold are met in both modes at every corner. electrical read
-  as in section 5 (``spi_miso`` and lane 2's ``A_DIN[2]``); the clocks
-  check had not ended when this record was written.
+  setup and hold are met in both modes at every corner (figures
+  ``setup_slack_ns=0.078166``, ``hold_slack_ns=0.038846``). electrical and
+  clocks read as in section 5 (``spi_miso`` and lane 2's ``A_DIN[2]``; the
+  2 clock pins): ``SIGNOFF FAIL tca_chip (not signed off): 0 passed;
+  failed: slack; open: clocks, electrical``, slack failing only on the
+  stale row.
 
 7 Stage times
 =============

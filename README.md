@@ -60,7 +60,7 @@ blocks does not apply to it.
 | Global route | no overflow | overflow 0, 13.15 m | route-s5, 2921f89 | met |
 | Detailed route | no violation | 0 after the antenna round and 0 after the timing ECO's route (router's own count) | route-s5, 2921f89 | met in the router |
 | Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s5, 2921f89 | open (tool) |
-| Setup, func, slow | WNS >= 0 | -0.023 ns, 1 of 49,012 endpoints (lane 1 configuration read); the ECO's slew criterion (62777e3) met every slack item on the same routes (route-s5 section 6), not yet in a full run | route-s5, 2921f89 | open |
+| Setup, func, slow | WNS >= 0 | -0.023 ns, 1 of 49,012 endpoints (lane 1 configuration read); the ECO's slew criterion (62777e3) met every slack item on the same routes, setup +0.078 ns and hold +0.039 ns (route-s5 section 6), not yet in a full run | route-s5, 2921f89 | open |
 | Hold, func and shift | >= 0 at every corner | met in both modes at every corner | route-s5, 2921f89 | met |
 | Recovery and removal | >= 0 | met (`signoff` slack) | route-s5, 2921f89 | met |
 | Core skew | 0.6 ns | 0.439 ns slow, 0.223 ns fast (`make check-skew` on the routed parasitics; route-s4: 1.066 ns), after the node-by-node balance on the global routes | route-s5, 2921f89 | met |
