@@ -53,7 +53,7 @@ proc late_arrival {pin} {
 # The stages of the paths below the margin (up to count of them to each
 # endpoint) whose gate takes longer than stage_delay, or has an output slew
 # over TIMING_ECO_STAGE_SLEW, on a net whose pins span more than span, as a
-# dict from the driver's pin name to {pin net delay span}. Buffers of four
+# dict from the driver's pin name to {pin net delay span slew}. Buffers of four
 # or more drives are left, since a buffer beside them gains nothing.
 proc slow_wire_stages {margin stage_delay span count} {
     # The pins of every path first: reading an arrival frees the path ends
@@ -79,7 +79,7 @@ proc slow_wire_stages {margin stage_delay span count} {
                     && ![regexp {_buf_(4|8|16)$} [$master getName]]} {
                     set wire [net_span $net]
                     if {$wire > $span} {
-                        dict set stages [get_full_name $pin] [list $pin $net $delay $wire]
+                        dict set stages [get_full_name $pin] [list $pin $net $delay $wire $out_slew]
                     }
                 }
             }
@@ -105,7 +105,7 @@ proc buffer_slow_wires {margin stage_delay span count cell} {
     set stages [slow_wire_stages $margin $stage_delay $span $count]
     set added 0
     foreach name [lsort [dict keys $stages]] {
-        lassign [dict get $stages $name] pin net delay wire
+        lassign [dict get $stages $name] pin net delay wire slew
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
         if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
             puts [format "Wire buffer: %s skipped, its net has no cell loads or drives a port" $name]
@@ -116,8 +116,8 @@ proc buffer_slow_wires {margin stage_delay span count cell} {
         insert_buffer -buffer_cell $cell -load_pins $loads \
             -location [list [microns $x] [microns $y]] \
             -buffer_name eco_wire_$added -net_name eco_wire_net_$added
-        puts [format "Wire buffer: %s took %.3f ns on %.1f um of pin span, %d loads: %s" \
-                  $name $delay $wire [llength $loads] $cell]
+        puts [format "Wire buffer: %s took %.3f ns (slew %.3f ns) on %.1f um of pin span, %d loads: %s" \
+                  $name $delay $slew $wire [llength $loads] $cell]
     }
     puts "Wire buffer: [dict size $stages] slow stages, $added buffers"
     return $added
