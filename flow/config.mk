@@ -249,6 +249,12 @@ export TIMING_ECO_PATHS = 10
 # 0.6 ns but with 0.57 and 0.61 ns of output slew.
 export TIMING_ECO_STAGE_SLEW = 0.5
 
+# Every signal input of the SRAMs is held under this slew (ns). The SRAMs'
+# slow views limit their data, address and control inputs to 0.5952 ns (1 ns
+# for the BIST enable); run route-s5 ended with lane 2's coherent SRAM
+# A_DIN[2] at 0.598 ns, and 13 more inputs over 0.5 ns.
+export TIMING_ECO_MACRO_SLEW = 0.54
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
