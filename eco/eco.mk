@@ -49,9 +49,10 @@ $(ECO_VARS): $(STAMPS)/vars
 # Straps, clock spreading and ECO route
 # ----------------------------------------------------------------------------
 
-$(ECO_STAMPS)/6_1_eco: $(ECO_FROZEN) eco/power_eco.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+$(ECO_STAMPS)/6_1_eco: $(ECO_FROZEN) eco/power_eco.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl \
+                       $(SCRIPTS)/timing_mend.tcl $(SCRIPTS)/hold_fix.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(update_stamp)
+	$(call update_stamp,Routing Timing_ECO)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/6_1_eco | $(ECO_VARS)
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] .. flow scripts open.tcl]
 source [file join [file dirname [info script]] .. flow scripts route.tcl]
+source [file join [file dirname [info script]] .. flow scripts timing_mend.tcl]
+source [file join [file dirname [info script]] .. flow scripts extract.tcl]
 
 set ::clock_tree_built 1
 read_libraries
@@ -282,11 +284,15 @@ check_power_grid -net VSS
 # Clock buffer spreading
 # ----------------------------------------------------------------------------
 
-# Buffers and inverters that drive a clock net, in the lane bands
+# Buffers and inverters that drive a clock net of two or more sinks, in the
+# lane bands. The balance chains, each buffer driving the next, carry little
+# current and set a macro's clock arrival: in run eco-t2 the spreading pulled
+# apart the chain ahead of lane 2's energy SRAM and delayed its clock by
+# 0.30 ns, and its data input then missed hold by 0.244 ns.
 proc clock_buffers {block bands} {
     set buffers {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 3} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -495,9 +501,15 @@ if {!$::env(ECO_ROUTE)} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
 
 # Rerouted long nets can break the antenna rule again, so repair and route
-# repeat as in the detailed route stage
-detailed_route_with_antennas $::env(REPORTS_DIR)/6_1_eco_drc.rpt $::env(ECO_ANTENNA_ROUNDS) \
-    $::env(REPORTS_DIR)/6_1_eco_antennas.log
+# repeat as in the detailed route stage. With no net to reroute the router
+# has nothing to do: on route-s5's database its passes over the die took
+# 1,847 s at four threads for no change.
+if {[dict size $touched] > 0} {
+    detailed_route_with_antennas $::env(REPORTS_DIR)/6_1_eco_drc.rpt $::env(ECO_ANTENNA_ROUNDS) \
+        $::env(REPORTS_DIR)/6_1_eco_antennas.log
+} else {
+    puts "No net lost its wires: the detailed route is left out"
+}
 
 global_connect
 check_power_grid -net VDD
@@ -505,6 +517,30 @@ check_power_grid -net VSS
 
 if {![design_is_routed]} {
     utl::error FLW 705 "The design has unrouted nets after the ECO route."
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the ECO's wires
+# ----------------------------------------------------------------------------
+
+# The moved clock buffers change the arrivals of their sinks: in run eco-t2
+# (28 buffers moved by up to 90 um) slow-corner hold went from +0.047 to
+# -0.244 ns and setup at lane 2's energy SRAM output register to -0.04 ns.
+# The ECO's routed wires are extracted and timed at every corner, and one
+# round of the timing ECO's mending (wire buffers, SRAM input slew, delay
+# cells) follows, with cells of their own names, before the database is
+# written.
+rename_nets_apart
+extract_corners 6_1_eco_route
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco_route_$corner.spef
+}
+exclude_record_port
+report_corners "Timing on the ECO's routed wires"
+if {[mend_timing pwr_eco_wire pwr_hold_eco 6_1_eco_mend]} {
+    global_connect
+    check_power_grid -net VDD
+    check_power_grid -net VSS
 }
 report_design_area
 

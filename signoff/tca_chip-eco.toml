@@ -40,9 +40,8 @@ max = 1.6
 
 [frozen]
 start  = "$frozen/6_final.odb"
-keep   = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_*", "clock_balance*", "FILLER_*", "ANTENNA_*"]
-reason = "The ECO moves bunched clock buffers of the tree, places the fill cells again and may add antenna diodes on rerouted nets; it adds straps and vias, and the router may rework any signal wire"
+keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "The ECO adds straps and vias, places the fill cells again and may add antenna diodes on rerouted nets, and the router may rework any signal wire. It spreads only clock buffers that drive two or more sinks and bunch over the lane flop fields; on route-s5's database none did, so the tree stays. Its timing round on its own routed wires adds wire buffers (pwr_eco_wire_*) and hold delay cells (pwr_hold_eco_*), which change the netlist but not the logic"
 
 # A signal wire drawn into a reserved position of the frozen database must
 # fail the check that the straps' positions were kept free
