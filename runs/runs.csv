@@ -20,3 +20,5 @@ route-s4,1e61709,2026-12-25,timing ECO and sign-off timing checks,3,-0.022,-0.02
 eco-t2,e2e45cd,2026-12-26,power-virus ECO on route-s4's routed database (finishing-stage timing; virus power and ir),3,-0.416,-3.758,-1.946,,0,,,runs/eco-t2.rst
 route-s5,2921f89,2026-12-26,make signoff from the global route (verdict FAIL on two stale rows; open slack clocks electrical rtl routing),3,-0.023,-0.023,0.039,0,0,3372322,,runs/route-s5.rst
 route-s5 ECO rerun,569372e,2026-12-26,timing ECO again on route-s5's routes and sign-off slack (met),3,met,0,met,0,0,3372577,,runs/route-s5.rst
+eco-t3 timing ECO,3100d13,2026-12-26,timing ECO with the SRAM input slew repair on route-s5's routes (stage's own extraction),3,0.075,0,0.045,0,0,,,runs/eco-t3.rst
+eco-t3 power ECO,e1bf363,2026-12-26,power ECO with its timing round on route-s5's final database (sign-off slack met; virus IR VDD 0.894% VSS 0.768%),3,0.108,0,0.039,,0,3372650,,runs/eco-t3.rst
