@@ -365,41 +365,47 @@ figures are listed below.
      - Limit
      - Drop
      - Worst place
-   * - tracking, route-s3 (before closure)
+   * - tracking, route-s5
      - VDD
      - 24 mV
-     - 10.26 mV (0.855%)
-     - (1557.4, 729.5) um
-   * - tracking, route-s3 (before closure)
+     - 10.29 mV (0.858%)
+     - (1536.0, 730.0) um
+   * - tracking, route-s5
      - VSS
      - 24 mV
-     - 8.71 mV (0.726%)
+     - 8.73 mV (0.727%)
      - (1559.5, 2328.2) um
-   * - virus, ECO
+   * - virus, route-s5 after the ECO (eco-t3)
      - VDD
      - 19.2 mV
-     - not yet measured
-     - not yet measured
-   * - virus, ECO
+     - 10.73 mV (0.894%)
+     - (1387.5, 397.2) um
+   * - virus, route-s5 after the ECO (eco-t3)
      - VSS
      - 19.2 mV
-     - not yet measured
-     - not yet measured
+     - 9.21 mV (0.768%)
+     - (1630.0, 2328.8) um
 
-The tracking figures come from the sign-off IR check of run route-s3
-(flow of commit a1104b7), on its routed database before timing closure, fed
-at the six pads of each rail; their map is
-``doc/images/tca_chip_ir_tracking.png``. Run route-s2 read 10.27 mV and
-8.64 mV.
+The tracking figures come from the sign-off IR check of run route-s5 (flow
+of commit 2921f89), fed at the six pads of each rail; their map is
+``doc/images/tca_chip_ir_tracking.png``. The virus figures come from the
+same check of the ECO's sign-off configuration on the power ECO of commit
+e1bf363 run on route-s5's final database (run eco-t3), with 208.47 mW over
+the virus windows at the typical corner. On run route-s4's database the
+virus drop was 0.902% (VDD) and 0.778% (VSS) before the ECO and 0.892% and
+0.767% after it (run eco-t2), whose maps are
+``doc/images/tca_chip_ir_virus_before.png`` and
+``doc/images/tca_chip_ir_virus_after.png``. The SRAMs enter these
+figures as their Liberty power on their LEF abstracts, so the drop inside
+and next to them is an estimate.
 
 12 Known limitations
 ====================
 
-The layout is not signed off. Until it is, the timing, power, IR and port
-figures of these documents are targets and not measured results, and the
-README gives the state of each. The power-virus ECO has been tried only on a
-trial database without signal wiring. Its straps, vias and clock buffer moves
-are therefore shown, but not its routing or its effect on timing.
+The layout is not signed off. The README gives the state of each target,
+with the run that measured it. The power-virus ECO has run on routed
+databases (runs eco-t2 and eco-t3) and met every slack item after its
+timing round, but its drc, lvs and full sign-off have not yet run.
 
 The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
 is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,
