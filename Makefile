@@ -434,8 +434,12 @@ signoff: gds
 	grep '^7_signoff' $(LOGS)/stage_times.txt | tail -1 || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# The strict antenna deck is the longest own check (about 1 h 43 min in run
+# route-s6, where it started 20 min in, after the others, and ended the
+# run 19 min after the sign-off command): it starts first, beside them.
 signoff-checks:
 	@failed=""; \
+	$(SUBMAKE) check-antenna & antenna_pid=$$!; \
 	$(SUBMAKE) check-scan SCAN_DB=$(RESULTS)/6_final.odb || failed="$$failed check-scan"; \
 	$(SUBMAKE) check-xprop || failed="$$failed check-xprop"; \
 	$(SUBMAKE) check-rtl || failed="$$failed check-rtl"; \
@@ -444,5 +448,5 @@ signoff-checks:
 	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
 	$(SUBMAKE) check-utilization || failed="$$failed check-utilization"; \
 	$(SUBMAKE) check-reserved || failed="$$failed check-reserved"; \
-	$(SUBMAKE) check-antenna || failed="$$failed check-antenna"; \
+	wait $$antenna_pid || failed="$$failed check-antenna"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -9,9 +9,9 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Routed tca_chip, run route-s5 on commit 2921f89, coloured by unit](doc/images/tca_chip_routed.png)
+![Routed tca_chip, run route-s6 on commit 0853d82, coloured by unit](doc/images/tca_chip_routed.png)
 
-The picture is the routed design of run route-s5 (flow of commit 2921f89),
+The picture is the routed design of run route-s6 (flow of commit 0853d82),
 with the standard cells coloured by unit. Each lane fills the quadrant of
 its SRAM pair (north-west, north-east and south-west), the loop engine the
 south-east quadrant, and the data enter at the sample crossing in the west
@@ -20,67 +20,65 @@ and leave through the formatter and its record banks in the east.
 ## Status
 
 The design is **not signed off**. The RTL is frozen: it has not changed
-since commit 3d48989. Run route-s5 (runs/route-s5.rst) is the first
-`make signoff` that ran as one command since run route-s2, in a clean
-checkout of commit 2921f89. Its build folder held run route-s4's
-synthesis, placement and tree, whose inputs had not changed, so the flow
-ran from the global route; the machine also ran the power ECO trial and a
-second timing ECO beside it. It is the first pass with the clk tree
-balanced node by node on the global routes: the core skew now passes
-(0.439 ns slow, 0.223 ns fast). At sign-off, setup misses on 1 endpoint by
-0.023 ns, hold is met in both modes at every corner, 2 clock pins exceed
-150 ps of slew by up to 4.85 ps, and one SRAM input slew exceeds its
-limit by 0.003 ns; drc with the kit's main rules and lvs pass. The timing
-ECO with the output-slew criterion of commit 62777e3, run again on
-route-s5's routes, met every slack item at sign-off (route-s5, section 6);
-it has not yet run in a full `make signoff`. Figures name the run and the
-commit whose flow
-produced them; every `signoff` miss stands in `signoff/pending` with its
-figure.
+since commit 3d48989. Run route-s6 (runs/route-s6.rst) is the first
+`make signoff` from an empty build folder: a fresh clone of commit 0853d82
+ran from synthesis to the verdict in 6 h 04 min (GDS after 3 h 57 min, then
+the sign-off command's 1 h 48 min with the own checks beside it), on a
+machine that also ran four-thread ECO trials. At sign-off, setup
+(+0.043 ns) and hold (+0.037 ns) are met in both modes at every corner,
+the clock slew is at most 101.86 ps, the core skew is 0.532 ns, and drc
+and lvs pass; the command's verdict failed only on the pending rows of
+slack and clocks, which nothing fails under any more (removed). Open: one
+SRAM input slew (0.614 ns against 0.595 ns), which the timing ECO of
+commit 3100d13 repaired on route-s5's routes (run eco-t3) but which has
+not yet run in a full `make signoff`; the `spi_miso` pad's locked load;
+two `tool:` rows (rtl, routing); the record row. Figures name the run and
+the commit whose flow produced them; every `signoff` miss stands in
+`signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
 blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s5, 2921f89 | met |
-| Bench length | all runs under 40 s | 42 s in route-s2 (`signoff` notes the excess, which slows gatesim and mutants) | route-s2, a389687 | open |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s5, 2921f89 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s5, 2921f89 | met |
-| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s5, 2921f89 | met |
-| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0) | route-s5, 2921f89 | met |
-| RTL match of the final netlist | proved | `signoff` rtl leaves the same 2,104 of 24,053 registers unproved as in route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,815 of 97,815 bits) and equiv the final netlist against it | route-s5, 2921f89 | open (tool) |
+| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s6, 0853d82 | met |
+| Bench length | all runs under 40 s together | 33.2 s (`signoff` figure rtl_simulation_s) | route-s6, 0853d82 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s6, 0853d82 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s6, 0853d82 | met |
+| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s6, 0853d82 | met |
+| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0) | route-s6, 0853d82 | met |
+| RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves the same 2,104 of 24,053 registers unproved as since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,815 of 97,815 bits) and equiv the final netlist against it | route-s6, 0853d82 | open (tool) |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
-| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s5, 2921f89 | met |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s6, 0853d82 | met |
 | Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | 16 windows of 648 cycles, 100% of pins annotated, 169.5 mW, rule met from 3 windows (synthesized netlist, virus-v2); on route-s4's final netlist the bench passes and the windows take 207.95 mW at the typical corner (eco-t2) | virus-v2, 9512c36; eco-t2, e2e45cd | met on the synthesized netlist |
 | Planned size | 240,000 cells locked | 129,350 cells synthesized; 120,260 logic cells after layout | route-s4, 1e61709 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
 | Core utilization at floorplan | 53%, at most 55% | 53.09% (`make check-utilization`) | route-s3, a1104b7 | met |
-| Global route | no overflow | overflow 0, 13.15 m | route-s5, 2921f89 | met |
-| Detailed route | no violation | 0 after the antenna round and 0 after the timing ECO's route (router's own count) | route-s5, 2921f89 | met in the router |
-| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s5, 2921f89 | open (tool) |
-| Setup, func, slow | WNS >= 0 | -0.023 ns, 1 of 49,012 endpoints (lane 1 configuration read); the ECO's slew criterion (62777e3) met every slack item on the same routes, setup +0.078 ns and hold +0.039 ns (route-s5 section 6), not yet in a full run | route-s5, 2921f89 | open |
-| Hold, func and shift | >= 0 at every corner | met in both modes at every corner | route-s5, 2921f89 | met |
-| Recovery and removal | >= 0 | met (`signoff` slack) | route-s5, 2921f89 | met |
-| Core skew | 0.6 ns | 0.439 ns slow, 0.223 ns fast (`make check-skew` on the routed parasitics; route-s4: 1.066 ns), after the node-by-node balance on the global routes | route-s5, 2921f89 | met |
-| Record port skew | 0.5 ns around the mean | passes (`signoff` clocks, every port skew item) | route-s5, 2921f89 | met |
-| Clock slew | 150 ps at the typical corner | 2 pins over, worst 154.85 ps (route-s4: 6 pins, 224.95 ps); the split of clock nets by their pin slew (8e9541b) is not yet routed | route-s5, 2921f89 | open |
-| Slew, capacitance | Liberty's limits | the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs), and one SRAM input, 0.598 ns against 0.595 ns at the slow corner | route-s5, 2921f89 | open |
-| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s5, 2921f89 | met |
-| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.29 mV (0.858%), VSS 8.73 mV (0.727%) | route-s5, 2921f89 | met |
-| Power, tracking run | reported | 194.78 mW at the typical corner | route-s5, 2921f89 | reported |
-| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,007 to 6,016 registers) | route-s5, 2921f89 | met |
-| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s5, 2921f89 | met |
+| Global route | no overflow | overflow 0 | route-s6, 0853d82 | met |
+| Detailed route | no violation | 0 after the antenna round and 0 after the timing ECO's route (router's own count) | route-s6, 0853d82 | met in the router |
+| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s6, 0853d82 | open (tool) |
+| Setup, func, slow | WNS >= 0 | +0.043 ns (`signoff` slack, every corner and mode met) | route-s6, 0853d82 | met |
+| Hold, func and shift | >= 0 at every corner | +0.037 ns, both modes at every corner | route-s6, 0853d82 | met |
+| Recovery and removal | >= 0 | met (`signoff` slack) | route-s6, 0853d82 | met |
+| Core skew | 0.6 ns | 0.532 ns slow, 0.228 ns fast (`make check-skew` on the routed parasitics; route-s5: 0.439 ns) | route-s6, 0853d82 | met |
+| Record port skew | 0.5 ns around the mean | at most 0.146 ns (`signoff` clocks, every port skew item) | route-s6, 0853d82 | met |
+| Clock slew | 150 ps at the typical corner | at most 101.86 ps on 24,041 clock pins (route-s5: 156.29 ps), with the clock nets split by their pin slew (8e9541b) | route-s6, 0853d82 | met |
+| Slew, capacitance | Liberty's limits | the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs), and lane 2's coherent SRAM `A_DIN[2]`, 0.614 ns against 0.595 ns at the slow corner; the timing ECO's SRAM input repair (3100d13) held every SRAM data input under 0.53 ns on route-s5's routes (eco-t3), not yet in a full run | route-s6, 0853d82 | open |
+| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s6, 0853d82 | met |
+| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.29 mV (0.858%), VSS 8.72 mV (0.727%) | route-s6, 0853d82 | met |
+| Power, tracking run | reported | 194.64 mW at the typical corner | route-s6, 0853d82 | reported |
+| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,007 to 6,016 registers) | route-s6, 0853d82 | met |
+| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s6, 0853d82 | met |
 | Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89 | met |
-| DRC, LVS, antennas | clean | drc: every deck part of the main rules clean (the extra rules are left out, as at the release for over 10,000 cells; route-s3's pSD.k markers are gone), back's Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` timed out at 90 min in its last rule (limit now 2 h) | route-s5, 2921f89 | open (check-antenna) |
-| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | on route-s4's database: VDD 0.902% before and 0.892% after the ECO, VSS 0.778% and 0.767%; the ECO's clock spreading upsets hold and setup at lane 2's energy SRAM, so its timing is not yet met | eco-t2, e2e45cd | open |
-| `make signoff` in five hours | under about five hours | 4 h 58 min from the global route on a loaded machine (GDS after 3 h 03 min, sign-off command 1 h 41 min, own checks 1 h 54 min beside it); about 5 h 47 min with the 50 min of synthesis to the tree that the build kept | route-s5, 2921f89 | open |
+| DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), back's Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) no violation of 31 rules | route-s6, 0853d82 | met |
+| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO with its timing round on route-s5's database: VDD 0.894%, VSS 0.768% at 208.47 mW, `signoff` slack 36 of 36 and frozen 7 of 7 on the ECO; before the ECO on route-s4's: 0.902% and 0.778% (eco-t2); drc, lvs and the full ECO sign-off not yet run | eco-t3, e1bf363 | open |
+| `make signoff` in five hours | under about five hours | 6 h 04 min from an empty build folder on a machine that also ran four-thread ECO trials: GDS after 3 h 57 min, sign-off command 1 h 48 min, own checks 2 h 07 min beside it (the strict antenna deck last) | route-s6, 0853d82 | open |
 
-![Static IR of the tracking run, VDD left and VSS right, 0 to 10.29 mV from blue to red (run route-s5)](doc/images/tca_chip_ir_tracking.png)
+![Static IR of the tracking run, VDD left and VSS right, 0 to 10.29 mV from blue to red (run route-s6)](doc/images/tca_chip_ir_tracking.png)
 
 The map is the static drop on the tracking run before any ECO (run
-route-s5, flow of commit 2921f89), drawn by `scripts/ir_map.py` from the
+route-s6, flow of commit 0853d82), drawn by `scripts/ir_map.py` from the
 sign-off IR check's node voltages. The virus run's maps before and after
 the power ECO, on run route-s4's database (run eco-t2, 0 to 11 mV):
 
@@ -91,31 +89,30 @@ the power ECO, on run route-s4's database (run eco-t2, 0 to 11 mV):
 Closed: the pinout, clocks, modes and memories; the specification and its
 review table; the bit-exact reference model; the constraints by mode; the
 floorplan check; the fixed outline; the tester's shift timing; the RTL
-freeze; the bench with its mutant, coverage and gatesim bars; the virus run
-with Burch's rule on the synthesized netlist (run virus-v2); global and
-detailed routing with no violation; the GDS with seal ring and fill; static
-IR of the tracking run, and the virus run's IR within its bar before and
-after the power ECO (route-s4's database); metal density and fill;
-crossings; recovery and removal; hold in both modes at every corner; the
-core skew; the record port's skew; the router's markers; shift-mode hold;
-drc with the kit's main rules (the extra rules are left out, as the
-release bars leave them out for this size); lvs; the checks that
-`signoff` passed in run route-s5 (design, size, placement, structure,
-antenna, bench, crossings, equiv, grid, macros, coverage, parasitics,
-corners, gatesim, exceptions, sdc, constrained, mutants, power, ir,
-lvs, goals), and `make signoff`'s own checks but `check-antenna`.
+freeze; the bench with its mutant, coverage, gatesim and length bars; the
+virus run with Burch's rule on the synthesized netlist (run virus-v2);
+global and detailed routing with no violation; the GDS with seal ring and
+fill; static IR of the tracking run, and the virus run's IR within its bar
+(route-s4's database, and route-s5's after the ECO); metal density and
+fill; crossings; setup, hold, recovery and removal in both modes at every
+corner; the clock slew; the core skew; the record port's skew; the
+router's markers; shift-mode hold; drc with the kit's main rules (the
+extra rules are left out, as the release bars leave them out for this
+size); lvs; the checks that `signoff` passed in run route-s6 (lock,
+design, size, placement, structure, antenna, bench, crossings, equiv,
+grid, macros, coverage, parasitics, corners, gatesim, exceptions, sdc,
+constrained, mutants, power, ir, drc, lvs, goals; slack and clocks met
+every item); and `make signoff`'s own checks, the strict antenna deck (`check-antenna`) included.
 
-Open: setup (1 endpoint, 0.023 ns in route-s5; the ECO's slew criterion
-of commit 62777e3 met it on the same routes); 2 clock pins over
-the slew limit (the split by pin slew of commit 8e9541b is not yet
-routed); one SRAM input slew; the `spi_miso` pad's load past its tables;
-the RTL match of the sign-off command (a tool row, with `check-rtl`
-standing in); the routing check's count of the bond pads' ports (a tool
-row); `check-antenna`, which timed out at 90 min near its end (its limit
-is 2 h since 744e862); the power ECO's timing after its clock spreading,
-its sign-off and the views; `make signoff` from an empty build folder
-within five hours (route-s5 took 4 h 58 min from the global route on a
-loaded machine, about 5 h 47 min with synthesis to the tree).
+Open: one SRAM input slew (0.614 ns against 0.595 ns in route-s6), whose
+repair in the timing ECO (commit 3100d13) has run on route-s5's routes
+only; the `spi_miso` pad's locked load past its tables; the RTL match of
+the sign-off command (a tool row, with `check-rtl` standing in); the
+routing check's count of the bond pads' ports (a tool row); the record
+row; the power ECO's drc, lvs and full sign-off on the signed-off
+database, its place in `make signoff`, and the views; `make signoff` from
+an empty build folder within five hours (route-s6: 6 h 04 min on a loaded
+machine).
 
 ## Layout of the repository
 
@@ -177,8 +174,10 @@ writes `flow/scripts/set_rc.tcl`, which every stage reads (generated from
 run route-s2). After detailed routing, the timing ECO stage (`make eco-timing`,
 part of the chain to the final stage) times the routed wires on their
 extraction, puts a buffer beside each slow gate that drives a long wire on
-a path below the setup margin and a delay cell ahead of each hold miss,
-and routes the changed nets again. `make signoff` ran as one command in runs
-route-s2 and route-s5 (route-s5 from the global route on); `make eco` ran
-on run route-s4's database (run eco-t2); `make views` has not yet run to
-its end. The own checks run outside CI.
+a path below the setup margin, buffers the stage that slows an SRAM input
+over 0.54 ns, puts a delay cell ahead of each hold miss, and routes the
+changed nets again (`flow/scripts/timing_mend.tcl`); the power ECO runs the
+same round on its own routed wires. `make signoff` ran as one command in
+runs route-s2, route-s5 (from the global route on) and route-s6 (from an
+empty build folder); `make eco` ran on run route-s4's database (run eco-t2)
+and route-s5's (run eco-t3); `make views` has not yet run to its end. The own checks run outside CI.
