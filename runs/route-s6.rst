@@ -184,7 +184,20 @@ four threads on the loaded machine (6,361 s)::
       u_core/g_lane[1].u_lane/u_sram_energy/u_macro/A_BIST_EN 0.553 ns
 
 Every SRAM data input is now under 0.54 ns on the stage's own extraction;
-the one input left over it is a BIST enable, whose limit is 1 ns. The
-sign-off command's slack, clocks and electrical checks on this database
-had not ended when this record was written.
+the one input left over it is a BIST enable, whose limit is 1 ns. After
+the finishing stage (577 s), the sign-off command's slack, clocks and
+electrical checks on this database (``--only slack,clocks,electrical -j
+3``, in the checkout of commit 3d41e05, whose pending list still held the
+rows of slack and clocks)::
+
+    OPEN  electrical   13 of 19 items passed, 987 s
+    FAIL  slack        36 of 37 items passed, 989 s
+    FAIL  clocks       22 of 23 items passed, 1602 s
+    figures: period_ns=8.145 setup_slack_ns=0.043219 hold_slack_ns=0.037139
+
+electrical now fails only on ``spi_miso``'s locked load (six items, 10.25
+pF); the SRAM input slew is gone. slack and clocks failed only on their
+stale pending rows, which commit 023a75d removed: every timing and clock
+item was met. This database has not been through drc, lvs and the rest;
+a ``make signoff`` of the current flow is the next run.
 

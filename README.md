@@ -23,15 +23,17 @@ The design is **not signed off**. The RTL is frozen: it has not changed
 since commit 3d48989. Run route-s6 (runs/route-s6.rst) is the first
 `make signoff` from an empty build folder: a fresh clone of commit 0853d82
 ran from synthesis to the verdict in 6 h 04 min (GDS after 3 h 57 min, then
-the sign-off command's 1 h 48 min with the own checks beside it), on a
+2 h 07 min of own checks beside the sign-off command's 1 h 48 min), on a
 machine that also ran four-thread ECO trials. At sign-off, setup
 (+0.043 ns) and hold (+0.037 ns) are met in both modes at every corner,
 the clock slew is at most 101.86 ps, the core skew is 0.532 ns, and drc
 and lvs pass; the command's verdict failed only on the pending rows of
 slack and clocks, which nothing fails under any more (removed). Open: one
 SRAM input slew (0.614 ns against 0.595 ns), which the timing ECO of
-commit 3100d13 repaired on route-s5's routes (run eco-t3) but which has
-not yet run in a full `make signoff`; the `spi_miso` pad's locked load;
+commit 3100d13 repaired on route-s5's routes (run eco-t3) and on
+route-s6's own routes (sign-off slack, clocks and electrical then fail on
+nothing but `spi_miso`'s load, route-s6 section 6), not yet in a full
+`make signoff`; the `spi_miso` pad's locked load;
 two `tool:` rows (rtl, routing); the record row. Figures name the run and
 the commit whose flow produced them; every `signoff` miss stands in
 `signoff/pending` with its figure.
