@@ -45,6 +45,10 @@ proc net_span {net} {
                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 proc late_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
@@ -72,7 +76,7 @@ proc slow_wire_stages {margin stage_delay span count} {
                 set iterm [sta::sta_to_db_pin $pin]
                 set net   [$iterm getNet]
                 set master [[$iterm getInst] getMaster]
-                set out_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                set out_slew [pin_slew $pin]
                 if {($delay > $stage_delay || $out_slew > $::env(TIMING_ECO_STAGE_SLEW))
                     && [$net getSigType] eq "SIGNAL"
                     && ![regexp {_buf_(4|8|16)$} [$master getName]]} {
@@ -101,10 +105,6 @@ proc report_worst_setup_stages {margin} {
 # ----------------------------------------------------------------------------
 # Slew at the SRAM inputs
 # ----------------------------------------------------------------------------
-
-proc pin_slew {pin} {
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
 
 # Signal inputs of the macros (the SRAMs), with their slew over the limit
 proc slow_macro_inputs {limit} {
