@@ -455,6 +455,13 @@ SIGNOFF_JOBS = frozen-command frozen-checks eco-build eco-checks eco-command
 BESIDE = echo 300 > /proc/self/oom_score_adj 2>/dev/null || true
 SIGNOFF_POLL ?= 30
 
+# The sign-off command on configuration $(1), into folder $(2) and log $(3),
+# its time added to the stage times in $(4). It leaves its exit code in rc.
+signoff_command = start=$$(date +%s); \
+	rc=0; signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) > $(3) 2>&1 || rc=$$?; \
+	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(4)/stage_times.txt; \
+	cat $(3) || true
+
 signoff: gds
 	@$(SUBMAKE) signoff-run
 
@@ -471,10 +478,7 @@ signoff-run:
 signoff-jobs: job-frozen-command job-frozen-checks job-eco-checks job-eco-command
 
 job-frozen-command:
-	@start=$$(date +%s); \
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || rc=$$?; \
-	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
-	cat $(SIGNOFF_LOG) || true; \
+	@$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(LOGS)); \
 	echo $$rc > $(SIGNOFF_RC)/frozen-command
 
 job-frozen-checks:
@@ -503,10 +507,7 @@ job-eco-checks: job-eco-build
 	echo $$rc > $(SIGNOFF_RC)/eco-checks
 
 job-eco-command: job-eco-build job-frozen-command
-	@start=$$(date +%s); \
-	rc=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || rc=$$?; \
-	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/stage_times.txt; \
-	cat $(ECO_SIGNOFF_LOG) || true; \
+	@$(call signoff_command,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_LOGS)); \
 	echo $$rc > $(SIGNOFF_RC)/eco-command
 
 # The frozen design alone, its command beside its own checks
@@ -516,22 +517,18 @@ signoff-frozen: gds
 signoff-frozen-run:
 	@failed=""; \
 	start=$$(date +%s); \
-	( rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || rc=$$?; \
-	  echo "7_signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/stage_times.txt; exit $$rc ) & \
+	( { $(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(LOGS)); } > $(SIGNOFF_LOG).out; \
+	  exit $$rc ) & \
 	command_pid=$$!; \
 	$(SUBMAKE) signoff-checks ANTENNA_THREADS=4 || failed="$$failed own-checks"; \
 	echo "7_own_checks $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/stage_times.txt; \
 	wait $$command_pid || failed="$$failed signoff"; \
-	cat $(SIGNOFF_LOG) || true; \
-	grep '^7_signoff' $(LOGS)/stage_times.txt | tail -1 || true; \
+	cat $(SIGNOFF_LOG).out || true; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # The ECO's command alone
 signoff-eco: $(ECO_RESULTS)/6_final.gds
-	@start=$$(date +%s); \
-	rc=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || rc=$$?; \
-	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/stage_times.txt; \
-	cat $(ECO_SIGNOFF_LOG) || true; \
+	@$(call signoff_command,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_LOGS)); \
 	if [ $$rc -ne 0 ]; then echo "make signoff: failed: eco signoff"; fi; \
 	exit $$rc
 
