@@ -143,13 +143,14 @@ export CLOCK_BUFFER_PADDING = 2
 # The stages after the tree read the constraints again with the tree built
 export TREE_SDC_FILE = $(SDC_FILE)
 
-# Setup repair after the tree and at global route runs in rounds within a
-# time budget in minutes. A round makes up to REPAIR_PASSES moves on one
-# endpoint and REPAIR_ITERATIONS in all, then one on each further endpoint
-# of the TNS_END_PERCENT share. Hold is repaired at both corners with a
-# margin, since 0.03 ns left no slack at sign-off.
-export CTS_REPAIR_MINUTES  = 20
-export GRT_REPAIR_MINUTES  = 10
+# Setup repair after the tree and at global route runs in at most this
+# many rounds. A round makes up to REPAIR_PASSES moves on one endpoint and
+# REPAIR_ITERATIONS in all, then one on each further endpoint of the
+# TNS_END_PERCENT share. In run route-s6 every repair ended on its own
+# after 4 to 7 rounds. Hold is repaired at both corners with a margin,
+# since 0.03 ns left no slack at sign-off.
+export CTS_REPAIR_ROUNDS   = 8
+export GRT_REPAIR_ROUNDS   = 8
 export REPAIR_ITERATIONS   = 1000
 export REPAIR_PASSES       = 50
 export HOLD_SLACK_MARGIN   = 0.1

@@ -23,7 +23,7 @@ exclude_record_port
 # The moved mp_clk divider and the tree's new loads leave a few long nets
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 
-repair_setup_rounds $::env(CTS_REPAIR_MINUTES)
+repair_setup_rounds $::env(CTS_REPAIR_ROUNDS)
 repair_hold_with_scan
 
 # ----------------------------------------------------------------------------

@@ -80,10 +80,10 @@ report_worst_paths "Worst paths at global route"
 # The repairs change cells and nets. The incremental route then takes the
 # nets that legal placement moves as well, as in the stock flow.
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
-if {$::env(GRT_REPAIR_MINUTES) > 0} {
+if {$::env(GRT_REPAIR_ROUNDS) > 0} {
     exclude_record_port
     repair_design -slew_margin 20 -cap_margin 20
-    repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+    repair_setup_rounds $::env(GRT_REPAIR_ROUNDS)
     set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
     repair_hold_with_scan
 

@@ -56,8 +56,8 @@ estimate_parasitics -global_routing
 report_corners "Timing after design repair on the final global routes"
 
 exclude_record_port
-if {$::env(GRT_REPAIR_MINUTES) > 0 && [sta::worst_slack -max] < 0} {
-    repair_setup_rounds $::env(GRT_REPAIR_MINUTES)
+if {$::env(GRT_REPAIR_ROUNDS) > 0 && [sta::worst_slack -max] < 0} {
+    repair_setup_rounds $::env(GRT_REPAIR_ROUNDS)
 }
 
 # Legal placement and routes for the setup repair's cells, which also ready

@@ -106,15 +106,16 @@ proc report_clock_trees {} {
 }
 
 # Setup repair in rounds of a bounded number of moves. It stops when a round
-# improves neither the worst nor the total slack (a met design too), or when
-# the time budget is spent, because a netlist that misses by nanoseconds
+# improves neither the worst nor the total slack (a met design too), or after
+# the given number of rounds, because a netlist that misses by nanoseconds
 # keeps one unbounded repair on its worst paths for hours. Past its move
 # limit a round still makes one move on each remaining endpoint of its share.
-proc repair_setup_rounds {minutes} {
-    set start    [clock seconds]
-    set deadline [expr {$start + 60 * $minutes}]
-    set round    0
-    while {[clock seconds] < $deadline} {
+# The bound counts rounds, not minutes, so that a slower or busier machine
+# builds the same netlist.
+proc repair_setup_rounds {rounds} {
+    set start [clock seconds]
+    set round 0
+    while {$round < $rounds} {
         set wns_before  [sta::worst_slack -max]
         set tns_before  [sta::total_negative_slack -max]
         set round_start [clock seconds]
