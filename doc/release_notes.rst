@@ -152,3 +152,17 @@ together they need more memory than the machine's 47 GB, and the ECO's
 build and the own checks run beside them. From the stage times of runs
 route-s6, route-s7 and release-r1 the whole run comes to about 7 h 54 min
 here: about 4 h to the GDS and 3 h 38 min to 3 h 54 min for the two commands.
+
+
+6 Changes after 1.0
+===================
+
+The flow of release 1.0 bounded its setup repair after the clock tree and
+at the global route by minutes. On a slower machine that stopped one
+repair a round early and built a different database from the same files
+(run rebuild-r1). Commit 41cb35e bounds the repair by a count of rounds
+instead. Every repair of run route-s6 had ended on its own before that
+bound, and a rebuild from an empty folder at that commit gave the final
+database of release 1.0 byte for byte. The fix leaves the
+database of release 1.0 as it was. No later stage bounds its work by
+time.

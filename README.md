@@ -43,6 +43,15 @@ routing are `tool:` rows. Run route-s7 (runs/route-s7.rst) is the last
 from an empty build folder (6 h 04 min on a loaded machine, flow of
 0853d82, without the ECO).
 
+Run rebuild-r1 (runs/rebuild-r1.rst) built the frozen flow again from an
+empty build folder. At commit ecce89f its global route came out
+different from route-s6's, because the setup repair stopped on a time
+budget one round early on a slower machine. Since commit 41cb35e the
+repair is bounded by a count of rounds, and the rebuild then gave
+route-s6's and route-s7's files from synthesis to the GDS in 16,005 s
+(the final database byte for byte, the GDS apart from its date fields).
+The ECO and the two sign-off commands have not run from that build yet.
+
 `make signoff` from an empty folder, with the ECO and the two sign-off
 commands one after the other, comes to about 7 h 54 min here by the
 measured parts, against the aim of about five hours: the two commands
@@ -138,7 +147,8 @@ standing in); the routing check's count of the bond pads' ports (a tool
 row); `make signoff` from an empty build folder within about five hours
 (about 7 h 54 min here with the ECO and its sign-off, the two commands
 taking 3 h 38 min to 3 h 54 min of it); a `make signoff` from an empty
-folder at the release commit, which has not run.
+folder run to its end, which has reached the GDS (rebuild-r1, commit
+41cb35e).
 
 ## Layout of the repository
 
