@@ -162,7 +162,6 @@ at the global route by minutes. On a slower machine that stopped one
 repair a round early and built a different database from the same files
 (run rebuild-r1). Commit 41cb35e bounds the repair by a count of rounds
 instead. Every repair of run route-s6 had ended on its own before that
-bound, and a rebuild from an empty folder at that commit gave the final
-database of release 1.0 byte for byte. The fix leaves the
-database of release 1.0 as it was. No later stage bounds its work by
-time.
+bound, so the fix leaves the database of release 1.0 as it was: a
+rebuild from an empty folder at that commit gave it byte for byte. No
+later stage bounds its work by time.

@@ -113,15 +113,14 @@ Stage                 route-s6    ecce89f     41cb35e
 5_1_2 repair          1,327       stopped     1,446
 5_1_3 shift hold      174                     206
 5_2 detailed route    5,438                   5,733
-5_3 timing ECO        2,708                   2,900
-6_1 finishing         374                     611
-6_2 GDS               241                     314
-to the GDS            14,247                  16,005
+5_3 timing ECO        2,506                   2,900
+6_1 finishing         351                     611
+6_2 GDS               210                     314
+sum                   14,239                  16,005
 ====================  ==========  ==========  ==========
 
-route-s6's column takes the timing ECO, finishing and GDS from route-s7,
-and its total is route-s6's own. The second attempt's total adds the
-first attempt's synthesis.
+route-s6 took 14,247 s of wall time to its GDS. The second attempt's sum
+adds the first attempt's synthesis.
 
 
 5 Not run

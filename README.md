@@ -40,7 +40,7 @@ the virus IR after the ECO 0.894% against its 1.6% bar. electrical
 fails only on the `spi_miso` pad's locked 10 pF load, and rtl and
 routing are `tool:` rows. Run route-s7 (runs/route-s7.rst) is the last
 `make signoff`, on route-s6's detailed routes, and route-s6 the last
-from an empty build folder (6 h 04 min on a loaded machine, flow of
+`make signoff` from an empty build folder (6 h 04 min on a loaded machine, flow of
 0853d82, without the ECO).
 
 Run rebuild-r1 (runs/rebuild-r1.rst) built the frozen flow again from an
