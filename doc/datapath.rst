@@ -125,12 +125,14 @@ every LFSR and XA short-cycle counter is reloaded with its initial state.
 
 Each of the four LFSRs has a 14-bit state ``r``, taps ``t`` and a stage count N
 (14 if bit 31 of its register is 1, else 13). Its output is ``r[N-1]``. One step
-computes ``f = parity(r & t)`` and sets ``r = {r[N-2:0], f}`` (bits above N - 1
-stay 0). The XA register of each code also has a short-cycle count ``S``: when
-``S`` is not 0 and the XA register has stepped ``S`` times since its last load, it
-is reloaded with its initial state instead of stepping. With N = 13, the IS-GPS-705
-XA polynomial 1 + x^9 + x^10 + x^12 + x^13 is taps 0x1B00 read with bit i - 1
-standing for x^i, and S = 8190.
+computes ``f = parity(r & t)`` and sets ``r = {r[N-2:0], f}``, which clears bit
+13 when N = 13. A load sets all 14 bits from the initial state, so with N = 13
+bit 13 of the initial state and of the taps must be 0, or the first step after
+each load takes it into its feedback. The XA register of each code also has a
+short-cycle count ``S``: when ``S`` is not 0 and the XA register has stepped ``S``
+times since its last load, it is reloaded with its initial state instead of
+stepping. With N = 13, the IS-GPS-705 XA polynomial 1 + x^9 + x^10 + x^12 + x^13
+is taps 0x1B00 read with bit i - 1 standing for x^i, and S = 8190.
 
 2.5 Secondary wipe-off
 ----------------------
@@ -164,7 +166,8 @@ When the chip index wraps, after the sample that ended the period has been
 accumulated:
 
 1. The search inputs are ``XP = (sat_16(SPI >>> sh), sat_16(SPQ >>> sh))`` and
-   ``XD`` likewise from ``SDI``, ``SDQ``, with ``sh = SHIFTS.search_shift``.
+   ``XD`` likewise from ``SDI``, ``SDQ``, with ``sh = SHIFTS.search_shift`` read
+   once at the period end.
    ``SPI`` to ``SDQ`` are cleared. The search (section 4) runs on them with the
    indices ``ip`` and ``id`` of the period that ended.
 2. The code period count increments (saturating at 2^16 - 1), ``ip = (ip + 1) mod
@@ -177,7 +180,8 @@ accumulated:
      ``id``, is 0.
 
    At a dump, each of EI to DQ is sent as ``sat_16(x >>> SHIFTS.acc_shift)``, with
-   the pilot-valid flag, and the sums and n are cleared.
+   the pilot-valid flag, and the sums and n are cleared. ``acc_shift`` is read
+   at the dump.
 
 The valid flags and best phases that steps 1 to 3 use are those from before the
 search of step 1 updates them.
@@ -202,11 +206,14 @@ that ended:
    start.
 3. Otherwise ``(CI, CQ)`` is written back.
 
-The data phases work the same way with ``XD``, ``SEC_DATA``, ``id`` and ``Ld``. The
+The data phases work the same way with ``XD``, ``SEC_DATA``, ``id`` and ``Ld``.
+``energy_shift`` is read at each scoring, so a write that lands inside a search
+pass can give the pass's pilot and data scorings different energy shifts. The
 pilot best phase becomes valid when the code period count reaches ``2 Lp``, and
-the data best phase when it reaches ``2 Ld``. A frozen code keeps its best phase
-and valid flag. At the start, and after BIST, a channel's 120 addresses in both
-SRAMs are written with 0 before its first code period ends.
+the data best phase when it reaches ``2 Ld``. A frozen code keeps its best
+phase, and its valid flag is still set when the count reaches ``2 Lp`` or
+``2 Ld``. At the start, and after BIST, a channel's 120 addresses in both SRAMs
+are written with 0 before its first code period ends.
 
 5 Loop engine
 =============

@@ -98,32 +98,42 @@ the grid feeds the lanes best.
 
 Four 512x32 macros side by side are 4 x 416.64 = 1,666.56 um wide. With
 80 um between neighbours and a free central channel of 200 um they need
-2,027 um, more than any four-lane core of section 1. A lane's two macros are
-therefore stacked as a pair facing each other. The upper macro is placed R0
+2,027 um, which leaves 195 um of the 2,221.44 um core side (section 1) and no
+room along the edge for the lanes' logic. A lane's two macros are therefore
+stacked as a pair facing each other. The upper macro is placed R0
 with its pins down, and the lower one MX with its pins up.
 
-The channel between the two macros of a pair is 97.32 um tall, so the pair is
-416.64 um wide and 2 x 191.34 + 97.32 = 480 um tall. A 10 um keep-out lies
-along each pin edge, and the remaining 77 um (20 rows) hold the address, data
-and read registers of both macros and the lane's BIST engine. The rest of the
-search engine lies beside the pair. The other sides of a pair have 40 um halos.
+The channel between the two macros of a pair is set to 140 um. Each macro is
+placed on the 3.78 um row grid, so the channel that is built is 141.30 um tall,
+and the pair is 416.64 um wide and 2 x 191.34 + 141.30 = 523.98 um tall. Every
+macro has a 40 um halo on all four sides. The channel therefore keeps 61.30 um
+between the halos, where the rows cut around the halos leave 15 rows
+(56.70 um). These rows hold the address, data and read registers of both
+macros and the lane's BIST engine. The rest of the search engine lies beside
+the pair.
 
 3.2 Pair positions
 ------------------
 
-The pairs stand against the north and south core edges, lanes 0 and 1 on the
-north edge and lanes 2 and 3 on the south edge. The central 200 um or more of
-each edge is left free. With four lanes each pair stands in the middle of its
-half of the edge. An edge with two pairs needs 2 x (416.64 + 2 x 40) + 200 =
-1,193 um, which leaves at least 240 um beside each pair for lane logic. Each
-pair with its inner halo takes 520 um from its edge, and the band between the
-north and south pairs is at least 641 um tall.
+The pairs stand against the north and south core edges, the first half of the
+lanes (rounded up) on the north edge and the rest on the south edge. Each edge
+is filled from both corners so that its middle stays free, and the macro
+placement script stops with an error when an edge keeps less than 200 um free
+between its pairs. The outer halo of a corner pair lies outside the core, so an
+edge with two pairs needs 2 x (416.64 + 40) + 200 = 1,113.28 um.
 
-With three lanes the south edge holds one pair, in its west half. With five
-lanes the north edge holds three pairs, the first against the west core edge
-and the first two west of the channel. That needs a core side of at least
-1,907 um, so that the channel still contains the centre line. The floorplan
-script derives all positions from ``LANES``.
+With three lanes, lanes 0 and 1 stand against the west and east corners of the
+north edge, with 1,308.16 um free between their halos, and lane 2 stands
+against the west corner of the south edge, with 1,764.80 um free east of its
+halo. Each pair with its inner halo takes 563.98 um from the south core edge
+and 565.42 um from the north one, where the row grid leaves 1.44 um above the
+upper macro. The band between the halos of the north and south pairs is
+therefore 1,093.24 um tall.
+
+With five lanes the north edge holds three pairs, the first against the west
+core edge and the first two west of the channel. That needs a core side of at
+least 1,907 um, so that the channel still contains the centre line. The
+floorplan script derives all positions from ``LANES``.
 
 3.3 Record banks
 ----------------
@@ -132,8 +142,9 @@ The two 256x32 record banks stand against the east core edge, one above and one
 below the middle of that edge, with their pins towards each other. The
 formatter and the record port registers lie between them, next to the
 ``mp_valid``, ``mp_clk`` and ``mp_epoch`` pads, so that the paths from the port
-registers to these pads are short and equal. With 200 um between them for the
-formatter, the banks and their halos take about 518 um of the band.
+registers to these pads are short and equal. The banks sit as far apart as the
+halos of the search SRAM pairs in the east corners allow, which leaves
+848.90 um between them.
 
 4 Logic placement
 =================
@@ -253,14 +264,31 @@ listed below.
      - Target
    * - core utilization at floorplan
      - 53% +- 2 points in the fixed outline
-   * - macro orientation
-     - upper macro of each pair and bank R0, lower MX
+   * - macro count
+     - ``2 * LANES + 2`` macros
+   * - macro legality
+     - every macro inside the core, on the manufacturing grid, placed FIRM or
+       LOCKED, and apart from every other macro
+   * - supplies
+     - every supply pin of every instance, pads and macros included, on a net
    * - keep-outs
-     - 40 um halos on the outer sides of pairs and banks, 10 um at the pin
-       edges, central 200 um of the north and south edges free of macros
-   * - pin sides
-     - as in section 2
-   * - routing layers
-     - signals on Metal1 to Metal5, no signal shape in a reserved position
+     - a halo of at least 40 um on every side of every macro, a hard placement
+       blockage over the macro and its halo within the core, and no row inside
+       them
+   * - pad order
+     - the pads of each side in the order of section 2
+   * - macro orientation
+     - upper macro of each pair R0 with its pins on its lower edge, lower one
+       MX with its pins on its upper edge, both at the same x and at least
+       80 um apart, and each record bank within 1 um of the east core edge,
+       R0 with its pins down above the middle and MX with its pins up below it
    * - scan chains
-     - four chains with the heads given in the specification, section 10
+     - each of the four chains, followed from its ``scan_in`` pad through scan
+       inputs and lockup latches, ends on a ``scan_out`` pad and not on the
+       first stage of a synchronizer
+   * - scan balance
+     - every scan register in a chain, and the longest chain at most 10% of
+       the mean length longer than the shortest
+   * - routing layers
+     - the flow's routing layers within Metal1 to Metal5, and no net routed in
+       the placed database

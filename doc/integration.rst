@@ -329,6 +329,25 @@ shift clock at the pins.
      - 0 ns
    * - ``scan_en``, ``test_mode``, ``rst_n`` and ``spi_cs_n``
      - static during the shift
+   * - ``rst_n`` rising after a reset in test mode, with the shift clock
+       stopped, before the first rising edge
+     - 100 ns at least
+
+No mode times the release of ``rst_n`` in test mode (clocking and timing
+document, section 2), so the 100 ns figure rests on a bound from the ``func``
+constraints rather than on a measurement. The release passes the bypassed chip
+reset synchronizer, then the core or sample synchronizer or a unit stage, and
+then the reset tree of each unit. In ``func`` every one of these segments is
+timed at the slow corner, and sign-off meets each check. The ``rst_n`` input
+and the crossings into the ``smp_clk`` and ``spi_sclk`` registers are bounded
+to 8.145 ns. Each segment between ``clk`` registers is a recovery check within
+one ``clk`` period, and the sample reset tree is one within one ``smp_clk``
+period (24.437 ns). The longest chain, through the sample synchronizer into the
+capture registers, therefore takes at most 8.145 + 8.145 + 24.437 = 40.7 ns,
+and the chain through the core synchronizer and a lane stage at most
+4 x 8.145 = 32.6 ns. Each bypassed stage adds the delay of its multiplexer and
+the clock skew allowed in ``func``, together well under a nanosecond, so 100 ns
+leaves more than twice the bound.
 
 10 Memory BIST
 ==============
@@ -337,7 +356,11 @@ BIST is run in the steps below. The status bits are given in the interface
 specification, section 5.4.
 
 1. All channels are stopped with ``COMMAND.stop``.
-2. The host waits until ``STATUS.streaming`` reads 0.
+2. The host waits until ``STATUS.streaming`` reads 0. At an ``EPOCH_LENGTH``
+   below 40 + 64 * ``LANES`` samples (232 in this part) the streams follow each
+   other, so ``streaming`` never reads 0 and BIST is always refused. The host
+   then first writes a longer ``EPOCH_LENGTH``, such as the reset value of
+   40,920 samples, which takes effect at the next epoch boundary.
 3. ``BIST_CONTROL.start`` is written.
 4. ``BIST_STATUS`` is read. If ``refused`` is set, a search pass or a stream
    was still running, and the host repeats from step 2.

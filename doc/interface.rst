@@ -141,7 +141,9 @@ reset is asserted, and what is served in the first cycle after it ends.
    * - core reset
      - ``mp_clk`` keeps toggling, ``mp_data``, ``mp_valid`` and ``mp_epoch`` low
      - all registers accessible and keep their values, channel states read idle,
-       ``COMMAND`` writes are ignored
+       ``COMMAND`` writes are ignored, except that a running BIST ends and
+       ``busy``, ``done`` and the fail bits of ``BIST_STATUS`` are cleared, also
+       after a finished run
      - ``COMMAND`` writes are accepted, and the next epoch boundary gives a record
        stream with the usual latency
    * - SPI shift reset
@@ -331,6 +333,12 @@ Offset   Name                Access  Reset         Fields
 0x038    PRIME_COUNT         RO      0             [31:0] ``SAMPLE_COUNT`` of the first sample read after the latest prime
 =======  ==================  ======  ============  ===========================================================
 
+``STATUS.primed`` reads 0 from an underflow or a sample reset until the FIFO has
+primed again. ``STATUS.streaming`` reads 1 from the cycle in which an epoch-ending
+sample is read from the crossing until the rising edge of ``mp_clk`` at which the
+host captures the last byte of that epoch's stream, 118 + 192 * ``LANES`` ``clk``
+cycles later (694 in this part).
+
 5.3 Channel registers
 ---------------------
 
@@ -350,6 +358,7 @@ Offset   Name                Access  Reset         Fields
 0x14     CODE_PHASE          RW      0             [31:0] code phase fraction at the start sample
 0x18     CODE_LENGTH         RW      10230         [13:0] chips per code period (128 to 16383; below 128 reads 128)
 0x1C     PILOT_XA            RW      0             [13:0] initial state, [29:16] feedback taps, [31] 14 stages
+                                                   (with 13 stages, bits 13 and 29 must be 0)
 0x20     PILOT_XB            RW      0             as PILOT_XA
 0x24     DATA_XA             RW      0             as PILOT_XA
 0x28     DATA_XB             RW      0             as PILOT_XA
@@ -363,8 +372,8 @@ Offset   Name                Access  Reset         Fields
 0x44     SEC_PILOT1          RW      0             chips 32 to 63
 0x48     SEC_PILOT2          RW      0             chips 64 to 95
 0x4C     SEC_PILOT3          RW      0             [3:0] chips 96 to 99
-0x50     LIVE_CARRIER        RO      0             carrier word in use
-0x54     LIVE_CODE           RO      0             [30:0] code rate word in use
+0x50     LIVE_CARRIER        RO      0             carrier word in use, after a stop the last one used
+0x54     LIVE_CODE           RO      0             [30:0] code rate word in use, after a stop the last one used
 0x58     SEARCH_STATUS       RO      0             [6:0] best pilot phase, [7] pilot valid, [12:8] best data phase,
                                                    [13] data valid, [14] pilot frozen, [15] data frozen,
                                                    [16] lock, [17] data bit
@@ -373,19 +382,23 @@ Offset   Name                Access  Reset         Fields
 A write of a value outside a field's range stores the nearest legal value, as
 the table gives, and reads back as stored.
 
+Bits 15:0 of ``SEARCH_STATUS`` show the search engine's latest results. The lane
+takes them at the channel's next code period end, so they can be newer than the
+search fields of record word 0 (section 7).
+
 5.4 Memory BIST
 ---------------
 
 Writing ``BIST_CONTROL.start`` runs a March C- test on every SRAM at once (``2 * LANES + 2``, eight in this part).
 It is accepted only while every channel is idle or late, the record port is not
-streaming, and every search engine is idle. Otherwise ``BIST_STATUS.refused`` is
+streaming, every search engine is idle and no core reset is asserted. Otherwise ``BIST_STATUS.refused`` is
 set and nothing else changes. While BIST runs, ``busy`` is 1, ``COMMAND.start``
 writes are ignored and no epoch is processed (records of those epochs are not
 sent). At the end ``done`` is 1 and each fail bit gives the result for its macro:
 bit 16 + 2l is lane l's coherent-sum SRAM, bit 17 + 2l its energy SRAM, and bits
-16 + 2 * LANES and 17 + 2 * LANES the record banks 0 and 1. A new start clears
-``done``, ``refused`` and the fail bits. BIST destroys the SRAM contents, and the
-search words of every channel are cleared again at its next start.
+16 + 2 * LANES and 17 + 2 * LANES the record banks 0 and 1. An accepted start
+clears ``done``, ``refused`` and the fail bits. BIST destroys the SRAM contents,
+and the search words of every channel are cleared again at its next start.
 
 6 Requests that meet
 ====================
@@ -400,7 +413,9 @@ host write and loop write-back            never meet: the host writes hand-over 
                                           writes the words in use (``LIVE_*``), and a write-back for a
                                           dump from before the latest start or stop is discarded
 host configuration write while running    ignored
-``COMMAND.start`` while armed or running  the channel restarts from the new ``START_SAMPLE``
+``COMMAND.start`` while armed or running  the channel is armed again from the ``START_SAMPLE`` that it
+                                          holds, or goes late when that lies less than 16 samples
+                                          ahead or behind (section 4.2)
 ``COMMAND`` during a core reset           ignored
 BIST start while busy                     refused (section 5.4)
 channel start during BIST                 ignored
@@ -409,7 +424,15 @@ epoch end during BIST                     no record stream for that epoch
 bank swap and streaming                   the stream always reads the bank filled for its epoch; the
                                           next epoch's fill goes to the other bank, and the minimum
                                           epoch lets the stream end before that bank is filled again
-two channels' dumps on one cycle          round robin; each channel ahead adds 4 cycles to closure
+two channels' dumps on one cycle          the order among waiting dumps is free, and each dump served
+                                          ahead of a channel's dump adds up to 4 cycles to its
+                                          closure (section 4.3)
+gain or threshold write in a loop update  each field of ``PLL_GAINS``, ``FLL_DLL_GAINS``,
+                                          ``CODE_AIDING`` and ``LOCK_THRESHOLD`` is read once per
+                                          update, which uses the old or the new value of each field,
+                                          field by field
+``STATUS`` clearing write and new event   the bit of an underflow or overflow in the same cycle
+                                          stays set
 host read and register update same cycle  the read returns the value before the update
 ========================================  ============================================================
 
@@ -430,8 +453,8 @@ Word   Fields
 4      [31:18] code chip index, [17:0] code phase fraction bits 31:14, after the epoch-ending sample
 5      [31:0] carrier word in use
 6      [30:0] code rate word in use
-7      [31:16] pilot prompt I, [15:0] pilot prompt Q, of the latest dump since the start, and 0
-       before the channel's first dump
+7      [31:16] pilot prompt I, [15:0] pilot prompt Q, of the latest dump since the start,
+       including a dump that ends on the epoch-ending sample, and 0 before the channel's first dump
 =====  ===========================================================================================
 
 The search fields of word 0 (valid and frozen flags, best phases) are those
@@ -440,10 +463,14 @@ the epoch-ending sample, that is, the search results from before that period's
 own search pass, which ends up to about 750 cycles later. A record therefore
 shows the result of a code period's pass only once the following code period has
 ended, and shows neither phase valid nor frozen, with both phases 0, until the
-channel's second code period since its start has ended. Lock and data bit are
-taken at the snapshot, before the loop engine has handled a dump that ends on
-the epoch-ending sample.
+channel's second code period since its start has ended. Lock and data bit
+include every dump that the loop engine has written back by the epoch-ending
+sample, and so every dump whose new words the lane has used by then. They may or
+may not include a dump that the engine has not yet written back, which can be
+one that ended up to 29 + 4k cycles before the epoch-ending sample when k dumps
+are served ahead of it. They never include the dump that ends on the
+epoch-ending sample.
 
 An idle, armed or late channel's record has word 0 with only its channel number
-and word 2 filled, and zeros elsewhere. The ``lost`` flag is set when a sample
-was missed, or dropped by a full FIFO, during the epoch.
+and word 2 filled, and zeros elsewhere. The ``lost`` flag is set when the channel
+processed a lost slot (section 4.1) in the epoch since its latest start.
