@@ -481,7 +481,7 @@ the specifications, independently of the RTL.
 11.2 Bench runs
 ---------------
 
-The bench has the four runs listed below, each selected by ``+test=NAME``.
+The bench has the five runs listed below, each selected by ``+test=NAME``.
 Every run starts with a chip reset, and the first epoch after it keeps the
 reset length of 40,920 samples (122,760 cycles), so each run places the
 checks that need no record in that epoch. The workload, search and epoch runs
@@ -489,6 +489,8 @@ form the bench of the sign-off configuration, whose three runs must stay
 within 40 seconds together. The virus run is not in that list, because its
 first epoch alone costs about a third of that time. It runs as the power
 workload of the power-virus ECO and in the virus power check (section 11.4).
+The directed run holds the directed cases of the search run alone, from a
+chip reset, and is not in that list either.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +511,13 @@ workload of the power-virus ECO and in the virus power check (section 11.4).
        symbol boundaries, three channels aligned at the shortest code period.
        Late starts, register reset values and classes, back-to-back writes
        at 20 MHz, ``EPOCH_LENGTH`` below its minimum and written mid-epoch.
+       Then the directed cases: the search fields of record word 0 in eight
+       records whose epoch-ending sample also ends a code period, core
+       resets landing in four consecutive cycles of a record stream with the
+       record port low after each, and 48 ``CODE_AIDING`` writes, each one
+       cycle later against a loop update, with ``LIVE_CODE`` after every
+       update equal to the aiding product of the old or the new value and
+       both seen.
    * - ``epoch``
      - Chip reset at its minimum length and in each cycle of an SPI and a
        sample transfer, the sample FIFO at twelve sample clock phases, core
@@ -521,6 +530,10 @@ workload of the power-virus ECO and in the virus power check (section 11.4).
        epoch (``+virus_windows=N``, 16 by default): each record against the
        model, each window exactly one epoch long with exactly one 288-byte
        stream, which gives the ``mp_valid`` duty.
+   * - ``directed``
+     - The directed cases of the search run, with the aiding writes in the
+       first epoch. In either run ``+only=aiding``, ``+only=view`` or
+       ``+only=port`` keeps one directed case alone.
 
 The behaviours that earlier versions of this table gave runs of their own
 (closure, hand-over, SPI, resets, BIST, codes and FIFO) are checked inside

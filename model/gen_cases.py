@@ -680,6 +680,33 @@ def case_saturation():
     return case
 
 
+def case_search_view():
+    # One channel with code periods of exactly 512 samples on a 512-sample
+    # epoch, so that the bench can start it on the sample after an epoch end
+    # and every code period then ends on an epoch-ending sample. The loop
+    # gains are zero, and the 48-chip pilot code keeps the pilot search from
+    # becoming valid within the case.
+    rng = np.random.default_rng(1010)
+    start = lead(1)
+    periods = 8
+    pilot_words, pilot_chips, data_words, data_chips = code_pair(BAND_A_PAIRS[2], 128)
+    sat = Satellite(BAND_A, pilot_chips, data_chips, secondary_chips(48, rng), [0, 1], start,
+                    chip_rate=RATE_4 / 2 ** 32, code_doppler=False, offset=1 / 16,
+                    phase=rng.uniform(0.0, 1.0), amplitude=0.5, pilot_phase=20, data_phase=1,
+                    bits=rng.integers(0, 2, 64))
+    case = Case("search_view", global_writes(acc_shift=2, search_shift=2, energy_shift=4,
+                                             epoch=512),
+                synthesize(start + periods * 512 + 32, [sat], 2.0, rng))
+    case.start(0, start, handover(0, sat, pilot_words, data_words))
+    case.run()
+    ends = [p.end for p in period_ends(case, 0)]
+    if ends != [start + 511 + 512 * k for k in range(periods)]:
+        raise RuntimeError("search_view: code periods do not end every 512 samples")
+    if any(p.pilot_frozen or p.data_frozen for p in case.periods):
+        raise RuntimeError("search_view: the search froze")
+    return case
+
+
 def restart_group(previous, writes):
     """The CONFIG write and every write that changes what ``previous`` set."""
     held = dict(previous)
@@ -923,10 +950,12 @@ CASES_BY_NAME = {
     "saturation":     case_saturation,
     "codes":          case_codes,
     "handover_codes": case_handover_codes,
+    "search_view":    case_search_view,
 }
 
 # The cases that the testbench reads; the others serve the model tests
-BENCH_CASES = ["workload", "virus", "contention", "search", "saturation", "handover_codes"]
+BENCH_CASES = ["workload", "virus", "contention", "search", "saturation", "handover_codes",
+               "search_view"]
 
 
 def main(names):

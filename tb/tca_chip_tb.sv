@@ -147,6 +147,8 @@ module tca_chip_tb;
     longint         latency_reference    = -1;
     longint         latency_first        = -1;
     longint         valid_cycles         = 0;
+    int             port_changes_judged  = 0;
+    realtime        valid_fall_time      = -1.0;
     record_stream   current_stream;
     record_stream   stream_history[$];
 
@@ -156,6 +158,7 @@ module tca_chip_tb;
     `include "tb/tca_tb_ports.svh"
     `include "tb/tca_tb_access.svh"
     `include "tb/tca_tb_virus.svh"
+    `include "tb/tca_tb_directed.svh"
 
     // ========================================================================
     // Clocks
@@ -383,10 +386,14 @@ module tca_chip_tb;
     // the first chip reset has been asserted
     always @(mp_data or mp_valid or mp_epoch) begin
         if ({mp_data, mp_valid, mp_epoch} !== port_previous) begin
-            if (reset_applied && rst_n === 1'b1)
+            if (reset_applied && rst_n === 1'b1) begin
+                port_changes_judged++;
                 assert ($realtime == clk_fall_time && mp_clk === 1'b1)
                     else fail($sformatf("record port changed to data %h valid %b epoch %b at cycle %0d, %0.3f ns after the latest clk fall, mp_clk %b; expected a change only at the falling clk edge after mp_clk rises",
                                         mp_data, mp_valid, mp_epoch, cycle, $realtime - clk_fall_time, mp_clk));
+            end
+            if (port_previous[1] === 1'b1 && mp_valid === 1'b0)
+                valid_fall_time = $realtime;
             port_previous = {mp_data, mp_valid, mp_epoch};
         end
     end
@@ -471,6 +478,9 @@ module tca_chip_tb;
     endfunction
 
     task automatic finish_run();
+        $display("run %s: %0d record port changes judged", test_name, port_changes_judged);
+        if (streams_seen > 0 && port_changes_judged == 0)
+            fail("the record port monitor judged no change in a run with record streams");
         $display("FIGURE cycles %0d", cycle);
         if (latency_first >= 0)
             $display("FIGURE epoch_latency_cycles %0d", latency_first);
@@ -526,6 +536,7 @@ module tca_chip_tb;
             "epoch":    test_epoch();
             "search":   test_search();
             "virus":    test_virus();
+            "directed": test_directed();
             default:    fail($sformatf("no run named %s", test_name));
         endcase
         fifo_final_check();

@@ -9,6 +9,9 @@ package tca_tb_check_pkg;
     // Samples after a code period end by which its search pass has ended
     localparam int SEARCH_SETTLE = 250;
 
+    // Samples from leaving the crossing to the period end in the search unit
+    localparam int SEARCH_PERIOD_LAG = 4;
+
     typedef enum int {
         SESSION_INACTIVE,
         SESSION_CASE,
@@ -215,9 +218,11 @@ package tca_tb_check_pkg;
                 earlier = (latest == 0) ? no_search() : periods[latest - 1];
         endfunction
 
-        // Phases are compared only where the model's search inputs are exact
+        // Phases are compared only where the model's search inputs are exact.
+        // The closure comes off the period end, because with no uncertain dump
+        // the bound is the largest longint and adding to it would wrap.
         function bit search_exact(period_t state);
-            return state.end_count < first_uncertain_end() + CLOSURE_SAMPLES;
+            return state.end_count - CLOSURE_SAMPLES < first_uncertain_end();
         endfunction
 
         function string search_mismatch(logic [31:0] word0, period_t state);
@@ -428,7 +433,9 @@ package tca_tb_check_pkg;
             period_t     earlier;
             period_t     unused;
             logic [15:0] expected;
+            logic [15:0] passing;
             logic [15:0] other;
+            bit          before_end;
             int          lock_count;
             bit          data_bit;
             bit          known;
@@ -439,17 +446,26 @@ package tca_tb_check_pkg;
             search_after(low, unused, earlier);
             expected = {state.flags[3], state.flags[2], state.flags[1], state.best_data, state.flags[0],
                         state.best_pilot};
+            passing  = {earlier.flags[3], earlier.flags[2], state.flags[1], earlier.best_data, state.flags[0],
+                        earlier.best_pilot};
             other    = {earlier.flags[3], earlier.flags[2], earlier.flags[1], earlier.best_data, earlier.flags[0],
                         earlier.best_pilot};
             if (!search_exact(state) || !search_exact(earlier)) begin
                 expected = expected & 16'hE080;
+                passing  = passing & 16'hE080;
                 other    = other & 16'hE080;
                 status   = status & 32'hFFFF_E080;
             end
-            checked = 1;
-            if (status[15:0] !== expected && status[15:0] !== other)
-                return $sformatf("SEARCH_STATUS %h at count %0d to %0d, expected %h (or %h while a pass runs)",
-                                 status, low, high, expected, other);
+
+            // The valid flags change at the period end, the phases and frozen
+            // flags when its pass scores, so the state before the period
+            // end is allowed only if the read can have come before it
+            before_end = low < state.end_count + SEARCH_PERIOD_LAG;
+            checked    = 1;
+            if (status[15:0] !== expected && status[15:0] !== passing && !(before_end && status[15:0] === other))
+                return $sformatf("SEARCH_STATUS %h at count %0d to %0d, expected %h, or %h while a pass runs%s",
+                                 status, low, high, expected, passing,
+                                 before_end ? $sformatf(", or %h before the period end", other) : "");
 
             // Lock and data bit after every dump whose engine update has surely landed
             lock_count = lock_initial;

@@ -335,13 +335,8 @@ endtask
 task automatic saturation_case();
     channel_session session;
     int             frozen_records;
-    bit [31:0]      states;
 
-    // Channels still running would meet the case's dumps in the loop engine
-    reg_read(REG_CHANNEL_STATE, states);
-    for (int c = 0; c < CHANNELS; c++)
-        if (channel_state(states, c) == STATE_RUNNING || channel_state(states, c) == STATE_ARMED)
-            stop_channels(c, c);
+    stop_running_channels();
     case_traffic = 1;
     run_case("saturation");
     case_traffic = 0;
@@ -366,9 +361,10 @@ endtask
 // checks change only the record timing, so they all run alongside the case:
 // the register tests in the first epoch, the others once it has ended. The
 // EPOCH_LENGTH values written in the first epoch cannot change its length,
-// and the case's own length is written back before it ends.
+// and the case's own length is written back before it ends. The directed
+// cases follow the saturation case.
 task automatic test_search();
-    watchdog_ns = 2_000_000;
+    watchdog_ns = 3_000_000;
     chip_reset();
     case_traffic = 1;
     run_case("search", 0, -1, -1, 1, 0);
@@ -393,6 +389,7 @@ task automatic test_search();
     stage("search case done");
     saturation_case();
     stage("saturation case done");
+    directed_cases(0);
     test_mode_reset();
 endtask
 
