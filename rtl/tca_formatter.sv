@@ -335,23 +335,37 @@ module tca_formatter #(
         end
     end
 
-    // Launched on the falling edge of clk, half a cycle before mp_clk falls,
-    // for the output budget against the host's rising-edge capture. The core
-    // reset clears the port at that same edge rather than asynchronously, so
-    // that the pins never move at the host's capture edge.
+    // Copy of mp_clk for the port register loads, held inverted so that
+    // synthesis keeps it apart from the register that drives the pad
+    logic port_hold;
+
+    always_ff @(posedge clk or negedge rst_cfg_n) begin
+        if (!rst_cfg_n) begin
+            port_hold <= 1'b1;
+        end else begin
+            port_hold <= ~mp_phase;
+        end
+    end
+
+    // Loaded only on the falling clk edge inside the high phase of mp_clk,
+    // half a cycle before mp_clk falls, for the output budget against the
+    // host's rising-edge capture. The core reset clears the port at that
+    // same edge, so that the pins never move near the host's capture edge.
     always_ff @(negedge clk or negedge rst_cfg_n) begin
         if (!rst_cfg_n) begin
             mp_data  <= 8'd0;
             mp_valid <= 1'b0;
             mp_epoch <= 1'b0;
-        end else if (!rst_n) begin
-            mp_data  <= 8'd0;
-            mp_valid <= 1'b0;
-            mp_epoch <= 1'b0;
-        end else begin
-            mp_data  <= stream_word[31:24];
-            mp_valid <= port_valid;
-            mp_epoch <= port_epoch;
+        end else if (!port_hold) begin
+            if (!rst_n) begin
+                mp_data  <= 8'd0;
+                mp_valid <= 1'b0;
+                mp_epoch <= 1'b0;
+            end else begin
+                mp_data  <= stream_word[31:24];
+                mp_valid <= port_valid;
+                mp_epoch <= port_epoch;
+            end
         end
     end
 

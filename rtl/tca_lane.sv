@@ -1178,6 +1178,7 @@ module tca_lane #(
     logic [7:0][16:0]  c_integ_low;
     logic [26:0]       c_status;
     logic [14:0]       c_period_status;
+    logic [14:0]       c_period_status_next;
     logic              c_lock;
     logic              c_bit;
     logic              c_gen;
@@ -1273,6 +1274,9 @@ module tca_lane #(
     // Integration end: one code period until both best phases are valid,
     // then int_length periods, cut at the data symbol boundary
     assign c_dump = c_period_end && (rc_count_hit || c_search_dump);
+
+    // Search view after this cycle, for the ring and the record alike
+    assign c_period_status_next = c_start ? '0 : c_period_end ? c_period_status : rc_period_status;
 
     // Write-back use, never on the sample of a dump
     for (genvar copy = 0; copy < APPLY_COPIES; copy++) begin : g_apply
@@ -1397,7 +1401,7 @@ module tca_lane #(
             ra_integ_count   <= (c_start || c_dump) ? 5'd0 : rc_integ_count;
             ra_closure       <= c_start ? 8'd0 : c_apply[APPLY_STATE] ? rc_since : rc_closure;
             ra_lost_epoch    <= (c_start || rc_epoch) ? 1'b0 : (c_running && rc_lost) || rc_lost_epoch;
-            ra_period_status <= c_start ? '0 : c_period_end ? c_period_status : rc_period_status;
+            ra_period_status <= c_period_status_next;
             ra_dumped        <= !c_start && rc_dumped;
         end
     end
@@ -1542,8 +1546,8 @@ module tca_lane #(
     logic [31:0] c_samples;
 
     assign c_samples = {epoch_count_next[31:16] + ~c_start_sample_high + {15'd0, !rc_samples_borrow}, rc_samples};
-    assign c_status  = {rc_lost_epoch || rc_lost, rc_period_status[14:13], c_lock, c_bit,
-                        rc_period_status[12:0], 1'b0, rc_closure};
+    assign c_status  = {rc_lost_epoch || rc_lost, c_period_status_next[14:13], c_lock, c_bit,
+                        c_period_status_next[12:0], 1'b0, rc_closure};
 
     tca_lane_record #(
         .LANE (LANE)

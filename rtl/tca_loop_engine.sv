@@ -653,7 +653,20 @@ module tca_loop_engine #(
     // Kd * (-q) is taken as (-Kd) * q
     assign kd_signed = quotient_negative ? kd_negated : 17'(signed'(gain_kd));
 
-    assign code_a = ({1'b0, code_aid}                      & {17{code_pick[T_AID_LOW] | code_pick[T_AID_HIGH]}})
+    // The gain is taken once per update, so that a CODE_AIDING write between
+    // the two halves cannot mix its old and new values
+    logic [15:0] code_aid_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_aid_held <= '0;
+        end else if (stage[T_AID_LOW]) begin
+            code_aid_held <= code_aid;
+        end
+    end
+
+    assign code_a = ({1'b0, code_aid}                      & {17{code_pick[T_AID_LOW]}})
+                  | ({1'b0, code_aid_held}                 & {17{code_pick[T_AID_HIGH]}})
                   | (kd_signed                             & {17{code_pick[T_DLL]}});
     assign code_b = ({1'b0, carrier_offset[15:0]}          & {17{code_pick[T_AID_LOW]}})
                   | (17'(signed'(carrier_offset[31:16])) & {17{code_pick[T_AID_HIGH]}})

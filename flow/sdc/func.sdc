@@ -60,10 +60,10 @@ set record_outputs [get_ports {mp_data* mp_valid mp_epoch}]
 set_output_delay -clock mp_clk -max 7.0 $record_outputs
 set_output_delay -clock mp_clk -min 0.0 $record_outputs
 
-# The port registers copy the stream word on every falling clk edge, but the
-# word moves only at the rising edges of mp_clk, so the outputs change half a
-# clk period after mp_clk rises. Each byte then has one and a half clk periods
-# to the host's next rising edge, and holds half a clk period past it
+# The port registers load, and take the core reset's clear, only on the
+# falling clk edge inside the high phase of mp_clk, so the outputs change half
+# a clk period after mp_clk rises. Each byte then has one and a half clk
+# periods to the host's next rising edge, and holds half a clk period past it
 set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $record_outputs
 set_multicycle_path -hold  -start 1 -from [get_clocks clk] -to $record_outputs
 
@@ -99,9 +99,8 @@ set_input_delay -clock clk 0.0 [get_ports scan_in*]
 
 set_output_delay -clock clk 0.0 [get_ports scan_out*]
 
-# scan_out carries nothing in this mode, and the chain that ends on the
-# falling-edge record port registers has half a clk period for its pad, so
-# the scan outputs are timed in shift mode only
+# scan_out carries nothing in this mode, so the scan outputs are timed in
+# shift mode only
 set_false_path -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
