@@ -382,9 +382,13 @@ Offset   Name                Access  Reset         Fields
 A write of a value outside a field's range stores the nearest legal value, as
 the table gives, and reads back as stored.
 
-Bits 15:0 of ``SEARCH_STATUS`` show the search engine's latest results. The lane
-takes them at the channel's next code period end, so they can be newer than the
-search fields of record word 0 (section 7).
+Bits 15:0 of ``SEARCH_STATUS`` show the search engine's latest results. A valid
+flag is set at the code period end at which the count reaches 2 L (datapath
+arithmetic, section 4), while the best phases and frozen flags change only when
+that period's search pass has scored, up to about 750 cycles later. A read in
+between can therefore show a phase as valid with the best phase of the pass
+before. The lane takes these results at the channel's next code period end, so
+they can be newer than the search fields of record word 0 (section 7).
 
 5.4 Memory BIST
 ---------------
