@@ -211,7 +211,7 @@ $(RESULTS)/5_2_drt.odb: $(STAMPS)/5_2_drt | $(RESULTS)/5_1_grt.odb
 
 # Hold and setup on the extracted routed wires, mended by ECO
 $(STAMPS)/5_3_eco: $(STAMPS)/5_2_drt $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/timing_mend.tcl $(SCRIPTS)/hold_fix.tcl $(SCRIPTS)/extract.tcl \
-                   $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+                   $(SCRIPTS)/extract_db.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
 	$(call update_stamp,Routing Timing_ECO)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(RESULTS)/5_2_drt.odb
 	$(call run_stage,5_3_eco,timing_eco)

@@ -7,16 +7,6 @@ source [file join [file dirname [info script]] .. flow scripts route.tcl]
 source [file join [file dirname [info script]] .. flow scripts timing_mend.tcl]
 source [file join [file dirname [info script]] .. flow scripts extract.tcl]
 
-# The parasitics of a saved database at each corner, extracted by
-# extract_db.tcl in an OpenROAD session of its own, which leaves this
-# session's wires untouched
-set ::extract_db_script [file normalize [file join [file dirname [info script]] .. flow scripts extract_db.tcl]]
-proc extract_saved {odb prefix} {
-    set ::env(EXTRACT_DB)     $odb
-    set ::env(EXTRACT_PREFIX) $prefix
-    exec openroad -no_init -threads [ord::thread_count] -exit $::extract_db_script >@ stdout 2>@ stderr
-}
-
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(ECO_FROZEN_DB)

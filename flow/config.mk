@@ -256,6 +256,12 @@ export TIMING_ECO_STAGE_SLEW = 0.5
 # A_DIN[2] at 0.598 ns, and 13 more inputs over 0.5 ns.
 export TIMING_ECO_MACRO_SLEW = 0.54
 
+# The ECO runs further rounds on its own extracted wires while a miss
+# remains, up to this count in all. In run route-s8 a buffer that sharpened
+# the slew at lane 2's coherent SRAM A_DIN[0] raised the macro's hold time,
+# and the pin ended at -0.022 ns of hold after the first round.
+export TIMING_ECO_ROUNDS = 3
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

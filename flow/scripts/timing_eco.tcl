@@ -29,15 +29,31 @@ if {![mend_timing eco_wire hold_eco 5_3_eco]} {
 }
 report_design_area
 
+rename_nets_apart
 save_stage 5_3_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
 
-# Timing of the ECO on freshly extracted wires, after the database is saved
-extract_corners 5_3_eco
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+# The ECO's own routes can leave a miss that the estimates before them hid.
+# Each saved round is timed on its extracted wires, and a miss at any corner
+# gets a further round, with cells of their own names.
+for {set round 1} {1} {incr round} {
+    extract_saved $::env(RESULTS_DIR)/5_3_eco.odb 5_3_eco
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+    }
+    report_corners "Timing after ECO round $round"
+    if {$round >= $::env(TIMING_ECO_ROUNDS) || ![timing_missed]} {
+        break
+    }
+    set next [expr {$round + 1}]
+    if {![mend_timing eco_wire_r$next hold_eco_r$next 5_3_eco_r$next]} {
+        break
+    }
+    report_design_area
+    rename_nets_apart
+    save_stage 5_3_eco.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
 }
-report_corners "Timing after the ECO"
 report_worst_setup_stages $::env(SETUP_SLACK_MARGIN)
 set slow_inputs [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]
 puts [format "After the ECO: %d macro inputs over %.3f ns of slew" [llength $slow_inputs] $::env(TIMING_ECO_MACRO_SLEW)]

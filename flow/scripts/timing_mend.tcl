@@ -20,6 +20,27 @@
 source [file join [file dirname [info script]] route.tcl]
 source [file join [file dirname [info script]] hold_fix.tcl]
 
+# The parasitics of a saved database at each corner, extracted by
+# extract_db.tcl in an OpenROAD session of its own, which leaves this
+# session's wires untouched
+set ::extract_db_script [file normalize [file join [file dirname [info script]] extract_db.tcl]]
+proc extract_saved {odb prefix} {
+    set ::env(EXTRACT_DB)     $odb
+    set ::env(EXTRACT_PREFIX) $prefix
+    exec openroad -no_init -threads [ord::thread_count] -exit $::extract_db_script >@ stdout 2>@ stderr
+}
+
+# A miss at any corner: setup or hold below 0, or an SRAM input over its
+# slew bound
+proc timing_missed {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
+            return 1
+        }
+    }
+    return [expr {[llength [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]] > 0}]
+}
+
 # ----------------------------------------------------------------------------
 # Setup: buffers on the slow wires
 # ----------------------------------------------------------------------------
