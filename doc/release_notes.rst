@@ -115,6 +115,11 @@ its figure and cause.
 * The length of ``make signoff`` from an empty build folder, estimated at
   about 7 h 54 min on this machine against the aim of about five hours
   (section 5).
+* The power ECO spreads no clock buffer. Its step moves a clock buffer
+  only when eight others lie within 10 um, while the densest cluster of
+  the routed tree has three, so it moved none on this database ("Clock
+  buffers moved: 0"), and the ECO's ``[frozen]`` table keeps the placement
+  and the clock tree. The virus IR bar is met without it.
 
 
 4 Deliverables
@@ -165,3 +170,22 @@ instead. Every repair of run route-s6 had ended on its own before that
 bound, so the fix leaves the database of release 1.0 as it was: a
 rebuild from an empty folder at that commit gave it byte for byte. No
 later stage bounds its work by time.
+
+Three RTL faults of release 1.0 are mended, each found by a directed case
+of the search run that fails on the RTL of 1.0:
+
+* Record word 0 showed the search view of the period before when a code
+  period ended on the epoch-ending sample. The record now takes the view
+  that the lane takes in that cycle.
+* A core reset that cut a record stream could move the record port
+  outputs at a falling ``clk`` edge in the low phase of ``mp_clk``, near
+  the host's capture edge. The port registers now load and clear only on
+  the falling edge inside the high phase of ``mp_clk``.
+* A ``CODE_AIDING`` write that reached the loop engine between the two
+  halves of the aiding product gave a code rate word of neither value.
+  The gain is now taken once per update.
+
+These change the netlist, so release 1.0's routed database no longer
+matches the RTL. The layout is built again from synthesis (run route-s8),
+and the figures of sections 2 and 3 stay those of release 1.0 until the
+sign-off commands have run on it.

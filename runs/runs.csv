@@ -33,4 +33,7 @@ route-s7 slew probe,b4252ff,2026-12-26,design repair to a 1.0 ns slew target on 
 release-r1,69897c9,2026-12-26,sign-off with --record of route-s7's frozen database (26 passed; failed only the record row that it asked to remove; open rtl routing electrical),3,0.043,0,0.037,,0,2794791,155110,runs/release-r1.rst
 release-r1 ECO,a09aab2,2026-12-27,power ECO built again on route-s7's database (same 6_final.odb as f949e06's) and its sign-off with --record (SIGNOFF OPEN: 28 passed; open rtl routing electrical; virus IR VDD 0.894% VSS 0.767%),3,0.102,0,0.037,,0,2794978,,runs/release-r1.rst
 rebuild-r1 a,ecce89f,2026-12-27,flow from an empty build folder (global route differed from route-s6's: the setup repair stopped on its 10 min budget after 3 rounds where route-s6 ran 4; stopped),3,-0.038,,,,,,,runs/rebuild-r1.rst
-rebuild-r1 b,41cb35e,2026-12-27,flow from an empty build folder with the setup repair bounded by rounds (to the GDS in 16,005 s; final database the same file as route-s7's; GDS the same apart from dates),3,,,,0,0,,,runs/rebuild-r1.rst
+rebuild-r1 b,41cb35e,2026-12-27,"flow from an empty build folder with the setup repair bounded by rounds (to the GDS in 16,005 s; final database the same file as route-s7's; GDS the same apart from dates)",3,,,,0,0,,,runs/rebuild-r1.rst
+bench-v3,7587e34,2026-12-28,"bench, coverage and mutants on the mended RTL of 6b646b6 with the directed cases in the search run (bench 8 of 8, 34.3 s with the flow beside; lines 100%, branches 99.7%; mutants 28 of 30 and 15 of 20)",3,,,,,,,,runs/route-s8.rst
+route-s8 a,6b646b6,2026-12-27,"flow from an empty build folder on the mended RTL, to the timing ECO with one round (hold -0.022 ns at lane 2's coherent SRAM A_DIN[0] on the ECO's extraction; stopped)",3,0.073,0,-0.022,0,0,,129592,runs/route-s8.rst
+route-s8 b,3329f38,2026-12-28,"timing ECO again with rounds on its own extraction (two rounds), finishing and GDS; flow's own timing",3,0.104,0,0.050,0,0,,129592,runs/route-s8.rst

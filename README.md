@@ -9,55 +9,59 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Routed tca_chip, run route-s7 on commit b4252ff, coloured by unit](doc/images/tca_chip_routed.png)
+![Routed tca_chip, run route-s8 on commit 3329f38, coloured by unit](doc/images/tca_chip_routed.png)
 
-The picture is the routed design of run route-s7 (flow of commit b4252ff),
-with the standard cells coloured by unit. Each lane fills the quadrant of
-its SRAM pair (north-west, north-east and south-west), the loop engine the
-south-east quadrant, and the data enter at the sample crossing in the west
-and leave through the formatter and its record banks in the east.
+The picture is the routed design of run route-s8 (flow of commit 3329f38,
+RTL of 6b646b6), with the standard cells coloured by unit. Each lane
+fills the quadrant of its SRAM pair (north-west, north-east and
+south-west), the loop engine the south-east quadrant, and the data enter
+at the sample crossing in the west and leave through the formatter and
+its record banks in the east.
 
 ## Status
 
 The design is **not signed off**. Release 1.0 (tag `v1.0`, release notes
-in `doc/release_notes.rst`) goes on from the routed database of run
-route-s7 (flow of commit b4252ff) and the power-virus ECO built on it,
-since what stays open is two faults of the sign-off command and one
-locked limit. The RTL is frozen: it has not changed since commit 3d48989.
+in `doc/release_notes.rst`) was signed off as far as it goes on the routed
+database of run route-s7 (flow of commit b4252ff) and the power-virus ECO
+built on it: the sign-off command found no failure outside
+`signoff/pending` on either (run release-r1), where two faults of the
+command and one locked limit stand.
 
-Run release-r1 (runs/release-r1.rst) ran the sign-off command with
-`--record` on both and committed their figures in `runs/signoff.csv`.
-The frozen design passed 26 checks and failed only `record`, which
-asked for its pending row to be removed now that the figures are
-written; rtl, routing and electrical are open on their rows. The ECO,
-built again at commit 69897c9 (the same database file as route-s7's
-mended ECO), gave
-`SIGNOFF OPEN tca_chip-eco: 28 passed; open: rtl, routing,
-electrical`. Setup (+0.043 ns frozen, +0.102 ns after the ECO) and hold
-(+0.037 ns) are met in both modes at every corner, the clock slew is at
-most 102.08 ps, drc and lvs pass on both, the tracking IR is 0.858% and
-the virus IR after the ECO 0.894% against its 1.6% bar. electrical
-fails only on the `spi_miso` pad's locked 10 pF load, and rtl and
-routing are `tool:` rows. Run route-s7 (runs/route-s7.rst) is the last
-`make signoff`, on route-s6's detailed routes, and route-s6 the last
-`make signoff` from an empty build folder (6 h 04 min on a loaded machine, flow of
-0853d82, without the ECO).
+Three RTL faults of release 1.0 are mended at commit 6b646b6: the search
+fields of record word 0 when a code period ends on the epoch-ending
+sample, the record port's clear by a core reset at the host's capture
+phase, and a `CODE_AIDING` write between the halves of the aiding
+product. Each has a directed case at the end of the bench's search run
+that fails on release 1.0's RTL and passes on the mended one. The RTL
+freeze stands, and these mends are its only change since commit 3d48989.
 
-Run rebuild-r1 (runs/rebuild-r1.rst) built the frozen flow again from an
-empty build folder. At commit ecce89f its global route came out
-different from route-s6's, because the setup repair stopped on a time
-budget one round early on a slower machine. Since commit 41cb35e the
-repair is bounded by a count of rounds, and the rebuild then gave
-route-s6's and route-s7's files from synthesis to the GDS in 16,005 s
-(the final database byte for byte, the GDS apart from its date fields).
-The ECO and the two sign-off commands have not run from that build yet.
+The mends change the netlist, so release 1.0's layout no longer matches
+the RTL. Run route-s8 (runs/route-s8.rst) builds the layout again from
+synthesis in an empty build folder. It reached the GDS at commit
+3329f38, whose timing ECO runs further rounds on its own extracted wires
+(a first round alone left -0.022 ns of hold at an SRAM input). The
+sign-off command's timing and layout checks on it (size, placement,
+structure, grid, macros, parasitics, corners, slack, clocks, electrical,
+sdc, constrained, exceptions) pass but for two: slack is met in both
+modes at every corner (setup +0.104 ns, hold +0.030 ns), while one clock
+pin of 24,058 has 150.63 ps of slew against the 150 ps limit, and
+electrical fails only on the `spi_miso` pad's locked load, as before.
+The command's other checks (the bench on the netlists, equivalence, the
+RTL match, crossings, routing, antennas, power and IR, drc and lvs) and
+the own checks have not run on route-s8, and the power ECO has not been
+built on it. Until they have, the table below gives route-s8's figures
+where a row names it, and release 1.0's elsewhere, which are figures of
+the old netlist.
 
 `make signoff` from an empty folder, with the ECO and the two sign-off
 commands one after the other, comes to about 7 h 54 min here by the
 measured parts, against the aim of about five hours: the two commands
 alone take 3 h 38 min to 3 h 54 min and cannot run together in the
 machine's 47 GB. This stays open in `signoff/pending` after three
-attempts. Figures name the run and the commit whose flow produced them;
+attempts. Run rebuild-r1 (runs/rebuild-r1.rst) showed that the frozen
+flow builds release 1.0's database again from an empty folder, byte for
+byte, since commit 41cb35e bounds its setup repair by rounds instead of
+minutes. Figures name the run and the commit whose flow produced them;
 every miss stands in `signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
@@ -65,10 +69,10 @@ blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs, `signoff` bench 8 of 8 items | route-s7, b4252ff | met |
-| Bench length | all runs under 40 s together | 31.3 s on the frozen design and 32.9 s on the ECO (`signoff` figure rtl_simulation_s); 40.2 s in route-s7, with more work beside the command | release-r1, 69897c9 | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20 (bench-v2); `signoff` mutants 2 of 2 items | route-s7, b4252ff | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (bench-v2); `signoff` coverage 6 of 6 | route-s7, b4252ff | met |
+| Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | bench-v3, 7587e34 | met |
+| Bench length | all runs under 40 s together | 34.3 s (`signoff` figure rtl_simulation_s, with the flow of route-s8 running beside it at 12 threads); 27.4 s in a bench check with less load | bench-v3, 7587e34 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | bench-v3, 7587e34 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | bench-v3, 7587e34 | met |
 | Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s7, b4252ff | met |
 | Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0) | route-s7, b4252ff | met |
 | RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves the same 2,104 of 24,053 registers unproved as since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,815 of 97,815 bits) and equiv the final netlist against it | route-s7, b4252ff | open (tool) |
@@ -76,18 +80,18 @@ blocks does not apply to it.
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
 | Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s7, b4252ff | met |
 | Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | on the ECO's final netlist (route-s7, ECO of f949e06; `make check-virus` of 7f47124): 16 windows of 648 cycles, 100% of pins annotated, mean 190.09 mW at the typical corner, spread 1.12 mW, Burch's rule met from 3 windows (needs 0.06); on the synthesized netlist 169.5 mW, rule met from 3 windows (virus-v2) | route-s7, 7f47124; virus-v2, 9512c36 | met on the final netlist |
-| Planned size | 240,000 cells locked | 129,350 cells synthesized; 120,260 logic cells after layout | route-s4, 1e61709 | met |
+| Planned size | 240,000 cells locked | 129,592 cells synthesized (`signoff` size 2 of 2) | route-s8, 6b646b6 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
 | Core utilization at floorplan | 53%, at most 55% | 53.09% (`make check-utilization`) | route-s3, a1104b7 | met |
-| Global route | no overflow | overflow 0 | route-s6, 0853d82 | met |
-| Detailed route | no violation | 0 after the antenna round and 0 after the timing ECO's route (router's own count) | route-s6, 0853d82 | met in the router |
+| Global route | no overflow | overflow 0 | route-s8, 6b646b6 | met |
+| Detailed route | no violation | 0 after the antenna round and 0 after each of the timing ECO's two routes (router's own count) | route-s8, 3329f38 | met in the router |
 | Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s7, b4252ff | open (tool) |
-| Setup, func, slow | WNS >= 0 | +0.043 ns (`signoff` slack, every corner and mode met) | route-s7, b4252ff | met |
-| Hold, func and shift | >= 0 at every corner | +0.037 ns, both modes at every corner | route-s7, b4252ff | met |
+| Setup, func, slow | WNS >= 0 | +0.104 ns (`signoff` slack 36 of 36, every corner and mode met); +0.043 ns on release 1.0's layout (route-s7) | route-s8, 3329f38 | met |
+| Hold, func and shift | >= 0 at every corner | +0.030 ns, both modes at every corner (`signoff` slack); +0.037 ns on route-s7 | route-s8, 3329f38 | met |
 | Recovery and removal | >= 0 | met (`signoff` slack) | route-s7, b4252ff | met |
 | Core skew | 0.6 ns | 0.532 ns slow, 0.228 ns fast (`make check-skew` on the routed parasitics) | route-s7, b4252ff | met |
 | Record port skew | 0.5 ns around the mean | at most 0.146 ns (`signoff` clocks, every port skew item) | route-s6, 0853d82 | met |
-| Clock slew | 150 ps at the typical corner | at most 101.86 ps on 24,041 clock pins, with the clock nets split by their pin slew (8e9541b) | route-s7, b4252ff | met |
+| Clock slew | 150 ps at the typical corner | 150.63 ps at one of 24,058 clock pins, lane 2's channel 0 LFSR register (`signoff` clocks 20 of 22); at most 101.86 ps on route-s7 | route-s8, 3329f38 | open (one pin) |
 | Slew, capacitance | Liberty's limits | every item but the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs); every SRAM input within its limit since the timing ECO buffers the stage that slows one (3100d13) | route-s7, b4252ff | open (locked load) |
 | Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s7, b4252ff | met |
 | Static IR, tracking run | 2% (24 mV) per rail | VDD 10.29 mV (0.858%), VSS 8.72 mV (0.727%) | route-s7, b4252ff | met |
@@ -97,7 +101,7 @@ blocks does not apply to it.
 | Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89 | met |
 | DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), back's Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) no violation of 31 rules | route-s7, b4252ff | met |
 | Recorded figures | `runs/signoff.csv` | 33 main figures of each configuration, written by `signoff run --record` | release-r1, a09aab2 | met |
-| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s7's database (the database built by f949e06 and again by 69897c9): VDD 10.73 mV (0.894%), VSS 9.21 mV (0.767%); 208.32 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.102 ns and hold +0.037 ns, frozen 7 of 7, clocks, drc, lvs 25 of 25, goals, faults); open only rtl, routing and electrical, as the frozen design | release-r1, 69897c9 | met on IR; ECO verdict open on the frozen design's rows |
+| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s7's database (the database built by f949e06 and again by 69897c9): VDD 10.73 mV (0.894%), VSS 9.21 mV (0.767%); 208.32 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.102 ns and hold +0.037 ns, frozen 7 of 7, clocks, drc, lvs 25 of 25, goals, faults); open only rtl, routing and electrical, as the frozen design ; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree | release-r1, 69897c9 | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
 | `make signoff` in five hours | under about five hours | about 7 h 54 min from an empty folder by the measured parts (flow to the GDS 14,450 s in route-s6 and route-s7, frozen command 6,167 s, ECO command 7,852 s); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min | release-r1, c8ad517 | open after three attempts |
 
 ![Static IR of the tracking run, VDD left and VSS right, 0 to 10.29 mV from blue to red (run route-s7)](doc/images/tca_chip_ir_tracking.png)
@@ -117,38 +121,53 @@ and after the power ECO on run route-s4's database (run eco-t2, 0 to
 
 ![Static IR of the virus run after the power ECO, VDD left and VSS right (run eco-t2)](doc/images/tca_chip_ir_virus_after.png)
 
-Closed: the pinout, clocks, modes and memories; the specification and its
-review table; the bit-exact reference model; the constraints by mode; the
-floorplan check; the fixed outline; the tester's shift timing; the RTL
-freeze; the bench with its mutant, coverage and gatesim bars; the virus
-run with Burch's rule on the synthesized netlist (run virus-v2); global
-and detailed routing with no violation; the GDS with seal ring and fill;
+Closed on release 1.0's layout (runs route-s7 and release-r1, RTL of
+3d48989): the pinout, clocks, modes and memories; the specification and
+its review table; the bit-exact reference model; the constraints by mode;
+the floorplan check; the fixed outline; the tester's shift timing; the
+virus run with Burch's rule on the synthesized netlist (run virus-v2);
 static IR of the tracking run; metal density and fill; crossings; setup,
 hold, recovery and removal in both modes at every corner; the clock slew;
 the core skew; the record port's skew; every SRAM input's slew; the
 router's markers; shift-mode hold; drc with the kit's main rules (the
 extra rules are left out, as the release bars leave them out for this
 size); lvs; every check of `signoff` on the frozen design but the three
-open ones (run release-r1: lock, design, size, placement, structure,
-antenna, bench, crossings, equiv, grid, macros, coverage, parasitics,
-electrical items but one, corners, slack, gatesim, exceptions, clocks,
-sdc, constrained, mutants, power, ir, drc, lvs, goals, and the record
-in `runs/signoff.csv`); the same on the power ECO, with frozen and
-faults (run release-r1, `SIGNOFF OPEN`); `make signoff`'s own checks on
-the frozen design and on the ECO, the strict antenna deck
-(`check-antenna`) included; the virus run with Burch's rule on the
-ECO's final netlist (`check-virus`); the virus IR within its bar after
-the ECO; `make views`, which builds every hand-off view; the bench
-length (31.3 s in release-r1); release 1.0 with its notes.
+open ones (lock, design, size, placement, structure, antenna, bench,
+crossings, equiv, grid, macros, coverage, parasitics, electrical items
+but one, corners, slack, gatesim, exceptions, clocks, sdc, constrained,
+mutants, power, ir, drc, lvs, goals, and the record in
+`runs/signoff.csv`); the same on the power ECO, with frozen and faults
+(`SIGNOFF OPEN`); `make signoff`'s own checks on the frozen design and on
+the ECO, the strict antenna deck (`check-antenna`) included; the virus
+run with Burch's rule on the ECO's final netlist (`check-virus`); the
+virus IR within its bar after the ECO; `make views`, which builds every
+hand-off view; release 1.0 with its notes.
+
+Closed on the mended RTL (6b646b6): the three faults, each with its
+directed case; the bench with its mutant and coverage bars and its length
+(run bench-v3); and, on the layout of run route-s8, global and detailed
+routing with no violation, the timing ECO ending with no setup, hold or
+SRAM input slew miss on its own extraction, the GDS with seal ring and
+fill, and the sign-off command's size, placement, structure, grid,
+macros, parasitics, corners, slack, sdc, constrained and exceptions
+checks (setup +0.104 ns, hold +0.030 ns).
 
 Open: the `spi_miso` pad's locked load past its tables (a locked-limit
-row); the RTL match of the sign-off command (a tool row, with `check-rtl`
-standing in); the routing check's count of the bond pads' ports (a tool
-row); `make signoff` from an empty build folder within about five hours
-(about 7 h 54 min here with the ECO and its sign-off, the two commands
-taking 3 h 38 min to 3 h 54 min of it); a `make signoff` from an empty
-folder run to its end, which has reached the GDS (rebuild-r1, commit
-41cb35e).
+row); the RTL match of the sign-off command (a tool row on release 1.0's
+layout, with `check-rtl` standing in); the routing check's count of the
+bond pads' ports (a tool row); the power ECO's clock spreading, which
+moves no buffer (`eco-clock-spreading`); `make signoff` from an empty
+build folder within about five hours (about 7 h 54 min here with the ECO
+and its sign-off, the two commands taking 3 h 38 min to 3 h 54 min of
+it). On route-s8 one clock pin's slew is 0.63 ps over its limit
+(`tca_chip:clocks:slew/*`), and the sign-off command's other checks, the own checks, the power
+ECO and the ECO's command have not run. The bench's check of
+`SEARCH_STATUS` accepts, within a search pass, a new valid flag with the
+previous best phase, as the interface specification allows, but no read
+of the bench lands in such a window, so that part of the check has not
+been seen to act. The 100 ns by which `rst_n` must rise before the first
+shift edge after a reset in test mode (integration notes, section 9) is a
+bound derived from the `func` constraints, not a timed figure.
 
 ## Layout of the repository
 
@@ -224,8 +243,9 @@ part of the chain to the final stage) times the routed wires on their
 extraction, puts a buffer beside each slow gate that drives a long wire on
 a path below the setup margin, buffers the stage that slows an SRAM input
 over 0.54 ns, puts a delay cell ahead of each hold miss, and routes the
-changed nets again (`flow/scripts/timing_mend.tcl`); the power ECO runs the
-same round on its own routed wires. `make signoff` ran as one command in
+changed nets again (`flow/scripts/timing_mend.tcl`), in further rounds on
+its own extraction while a miss remains (up to three); the power ECO runs
+one round on its own routed wires. `make signoff` ran as one command in
 runs route-s2, route-s5 (from the global route on), route-s6 (from an
 empty build folder) and route-s7 (from the timing ECO on, before the ECO
 joined it); `make eco` ran on run route-s4's database (run eco-t2),
