@@ -259,11 +259,9 @@ localparam int PORT_LEAD     = 360;
 
 // One landing; delay is the fall of mp_valid after the write, in half cycles
 task automatic core_reset_landing(int k, output int delay);
-    channel_session idle;
     realtime        strobe;
     realtime        edge_time;
     realtime        fall_before;
-    longint         now;
     int             judged_before;
     int             toggles;
     logic           previous;
@@ -302,12 +300,7 @@ task automatic core_reset_landing(int k, output int delay);
              k, PORT_LEAD + k, real'(delay) / 2.0);
 
     // Channels idle from the reset on
-    now = count_now();
-    for (int c = 0; c < CHANNELS; c++) begin
-        idle = new(c, SESSION_INACTIVE, now - 160);
-        idle.fuzzy_until = now;
-        scoreboard.add(idle);
-    end
+    channels_idle_from_now();
 
     // Port low and mp_clk running while the reset lasts, then the release
     toggles  = 0;

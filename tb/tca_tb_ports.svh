@@ -157,19 +157,24 @@ task automatic core_reset_checks();
     reg_expect(REG_CHANNEL_STATE, 32'h0, "CHANNEL_STATE after COMMAND.start during a core reset");
 endtask
 
-// Core reset released in a chosen cadence phase; the first access after it
-// ends is served and the next stream keeps the strobe latency
-task automatic core_reset_released(int phase, bit with_checks);
+// Every channel idle from a core reset just written
+task automatic channels_idle_from_now();
     channel_session idle;
     longint         now;
-    stream_cut_allowed = 1;
-    reg_write(REG_CONTROL, 32'h1 << CONTROL_CORE_RESET);
     now = count_now();
     for (int c = 0; c < CHANNELS; c++) begin
         idle = new(c, SESSION_INACTIVE, now - 160);
         idle.fuzzy_until = now;
         scoreboard.add(idle);
     end
+endtask
+
+// Core reset released in a chosen cadence phase; the first access after it
+// ends is served and the next stream keeps the strobe latency
+task automatic core_reset_released(int phase, bit with_checks);
+    stream_cut_allowed = 1;
+    reg_write(REG_CONTROL, 32'h1 << CONTROL_CORE_RESET);
+    channels_idle_from_now();
     if (with_checks)
         core_reset_checks();
     spi_align = 0;
