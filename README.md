@@ -70,7 +70,7 @@ blocks does not apply to it.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | bench-v3, 7587e34 | met |
-| Bench length | all runs under 40 s together | 27.4 s with little else running; 34.3 s with the flow of route-s8 beside it at 12 threads (bench-v3); 40.4 s with a CI run beside it (bench check of 91e23f8), so the margin is lost on a loaded machine (`signoff` figure rtl_simulation_s) | bench-v3, 7587e34; 91e23f8 | met unloaded, over under load |
+| Bench length | all runs under 40 s together | 27.4 s with little else running; 34.3 s with the flow of route-s8 beside it at 12 threads (bench-v3); 43.2 s inside a clean-clone CI run (cd799f9) and 40.4 s with that CI run beside it (91e23f8), so the budget is missed on a loaded machine (`signoff` figure rtl_simulation_s) | bench-v3, 7587e34; 91e23f8 | met unloaded, over under load |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | bench-v3, 7587e34 | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | bench-v3, 7587e34 | met |
 | Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s7, b4252ff | met |
