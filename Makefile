@@ -34,7 +34,7 @@ COMMON  = $(SCRIPTS)/open.tcl $(SCRIPTS)/set_rc.tcl $(SDC_FILE)
 # several corners gives the fast model the slow clock-to-output delays
 ABSTRACT_CORNERS = slow typ fast
 
-.PHONY: synth floorplan place cts grt route eco-timing final gds abstract handoff stage-timing
+.PHONY: synth floorplan place cts grt route eco-timing eco-clock final gds abstract handoff stage-timing
 .PHONY: place-report picture-routed check-floorplan clean-flow FORCE
 
 synth:     $(RESULTS)/1_2_yosys.v
@@ -44,6 +44,7 @@ cts:       $(RESULTS)/4_cts.odb
 grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_2_drt.odb
 eco-timing: $(RESULTS)/5_3_eco.odb
+eco-clock: $(RESULTS)/5_4_clock.odb
 final:     $(RESULTS)/6_final.odb
 gds:       $(RESULTS)/6_final.gds
 abstract:  $(foreach corner,$(ABSTRACT_CORNERS),$(RESULTS)/tca_chip_$(corner).lib)
@@ -216,14 +217,22 @@ $(STAMPS)/5_3_eco: $(STAMPS)/5_2_drt $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/timing
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(RESULTS)/5_2_drt.odb
 	$(call run_stage,5_3_eco,timing_eco)
 
+# Clock pin slew at the typical corner on the extracted routed wires,
+# mended by ECO
+$(STAMPS)/5_4_clock: $(STAMPS)/5_3_eco $(SCRIPTS)/clock_slew_eco.tcl $(SCRIPTS)/timing_mend.tcl $(SCRIPTS)/extract.tcl \
+                     $(SCRIPTS)/extract_db.tcl $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+	$(call update_stamp,Routing Clock_slew_ECO)
+$(RESULTS)/5_4_clock.odb: $(STAMPS)/5_4_clock | $(RESULTS)/5_3_eco.odb
+	$(call run_stage,5_4_clock,clock_slew_eco)
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
-$(STAMPS)/6_1_final: $(STAMPS)/5_3_eco $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
+$(STAMPS)/6_1_final: $(STAMPS)/5_4_clock $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Finishing)
-$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_3_eco.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_4_clock.odb
 	$(call run_stage,6_1_final,final)
 
 # The stock merge streams the DEF with the kit's cells, pads and SRAMs. The
@@ -424,6 +433,10 @@ FINAL_SPEF  = SKEW_SPEF_SLOW=$(RESULTS)/6_final_slow.spef SKEW_SPEF_FAST=$(RESUL
         signoff-jobs job-frozen-command job-frozen-checks job-eco-build job-eco-checks job-eco-command
 
 SIGNOFF_CORES ?= 10
+
+# Further options of both commands: make signoff SIGNOFF_FLAGS=--record
+# writes each command's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOG    = $(LOGS)/7_signoff.log
 SIGNOFF_RC     = $(CURDIR)/build/signoff/rc
 
@@ -458,7 +471,7 @@ SIGNOFF_POLL ?= 30
 # The sign-off command on configuration $(1), into folder $(2) and log $(3),
 # its time added to the stage times in $(4). It leaves its exit code in rc.
 signoff_command = start=$$(date +%s); \
-	rc=0; signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) > $(3) 2>&1 || rc=$$?; \
+	rc=0; signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2) > $(3) 2>&1 || rc=$$?; \
 	echo "7_signoff $$(( $$(date +%s) - start )) s" | tee -a $(4)/stage_times.txt; \
 	cat $(3) || true
 

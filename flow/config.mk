@@ -263,6 +263,18 @@ export TIMING_ECO_MACRO_SLEW = 0.54
 export TIMING_ECO_ROUNDS = 3
 
 # ----------------------------------------------------------------------------
+# Clock slew ECO
+# ----------------------------------------------------------------------------
+
+# The clock slew ECO gives the driver of a clock net the next larger cell
+# where a clock pin's slew at the typical corner exceeds this (ns) on the
+# extracted routed wires, 10 ps inside the 150 ps limit. The flow's own
+# extraction read 150.632 ps at the one pin over the limit in run route-s8,
+# where the sign-off command read 150.63 ps. Up to this many rounds.
+export CLOCK_ECO_SLEW   = 0.140
+export CLOCK_ECO_ROUNDS = 2
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 

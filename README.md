@@ -244,7 +244,12 @@ extraction, puts a buffer beside each slow gate that drives a long wire on
 a path below the setup margin, buffers the stage that slows an SRAM input
 over 0.54 ns, puts a delay cell ahead of each hold miss, and routes the
 changed nets again (`flow/scripts/timing_mend.tcl`), in further rounds on
-its own extraction while a miss remains (up to three); the power ECO runs
+its own extraction while a miss remains (up to three). The clock slew ECO
+stage after it (`make eco-clock`, `flow/scripts/clock_slew_eco.tcl`) times
+every register, clock gate and SRAM clock pin at the typical corner on the
+extracted wires and gives the driver of each clock net with a pin over
+0.140 ns the next larger buffer or inverter, then routes its nets again;
+with no pin over, it copies the database. The power ECO runs
 one round on its own routed wires. `make signoff` ran as one command in
 runs route-s2, route-s5 (from the global route on), route-s6 (from an
 empty build folder) and route-s7 (from the timing ECO on, before the ECO
