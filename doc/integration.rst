@@ -388,39 +388,35 @@ figures are listed below.
      - Limit
      - Drop
      - Worst place
-   * - tracking, route-s7
+   * - tracking, route-s8
      - VDD
      - 24 mV
-     - 10.29 mV (0.858%)
-     - (1557.4, 729.5) um
-   * - tracking, route-s7
+     - 10.4 mV (0.863%)
+     - (1399.2, 397.4) um
+   * - tracking, route-s8
      - VSS
      - 24 mV
-     - 8.72 mV (0.727%)
-     - (1559.5, 2328.2) um
-   * - virus, route-s7 after the ECO
+     - 8.85 mV (0.737%)
+     - (1509.1, 2359.0) um
+   * - virus, route-s8 after the ECO
      - VDD
      - 19.2 mV
-     - 10.73 mV (0.894%)
-     - (1387.5, 397.2) um
-   * - virus, route-s7 after the ECO
+     - 10.9 mV (0.908%)
+     - (1399.2, 397.4) um
+   * - virus, route-s8 after the ECO
      - VSS
      - 19.2 mV
-     - 9.21 mV (0.767%)
-     - (1639.7, 2328.5) um
+     - 9.34 mV (0.778%)
+     - (1313.2, 2229.9) um
 
-The tracking figures come from the sign-off IR check of run route-s7 (flow
-of commit b4252ff), fed at the six pads of each rail; their map is
+The tracking figures come from the sign-off IR check of run route-s8 (flow
+of commit e9c6029), fed at the six pads of each rail; their map is
 ``doc/images/tca_chip_ir_tracking.png``. The virus figures come from the
-same check of the ECO's sign-off configuration on the power ECO of commit
-f949e06 run on route-s7's final database, and again the same in run
-release-r1 on the ECO built by commit 69897c9; their map is
-``doc/images/tca_chip_ir_virus_eco.png``. That commit leaves out a spare
-TopMetal1 strap that would come within the layer's spacing of the other
-net: the ECO of earlier commits drew two such straps, one on each rail,
-1 um into each other near the core's west edge, and its figures on
-route-s5's database (run eco-t3, 0.894% and 0.768%) came from a
-database with that short. On run route-s4's database the
+same check of the ECO's sign-off configuration on the power ECO built on
+route-s8's final database at the same commit; their map is
+``doc/images/tca_chip_ir_virus_eco.png``. On release 1.0's layout (run
+route-s7) the tracking drop was 10.29 mV and 8.72 mV, and the virus drop
+after the ECO 10.73 mV and 9.21 mV. On run route-s4's database the
 virus drop was 0.902% (VDD) and 0.778% (VSS) before the ECO and 0.892% and
 0.767% after it (run eco-t2), whose maps are
 ``doc/images/tca_chip_ir_virus_before.png`` and
@@ -433,14 +429,14 @@ and next to them is an estimate.
 
 The layout is not signed off. The README gives the state of each target,
 with the run that measured it, and the release notes list the open items
-of release 1.0. The power-virus ECO has run on routed databases (runs
-eco-t2, eco-t3, route-s7 and release-r1) and met every slack item after
-its timing round; its sign-off on route-s7's database found a short
-between two of its TopMetal1 straps (mended in commit f949e06). The
-mended ECO meets its virus IR bar, slack, frozen, clocks, drc and lvs;
-its sign-off fails only where the frozen design's does (rtl, routing and
-electrical, each on a pending row). The hand-off views of ``make views``
-were built from the mended ECO's database.
+of release 1.0. On the layout of run route-s8, the frozen design and the
+power-virus ECO built on it meet slack, clocks, IR, drc and lvs, and the
+ECO its frozen table; both sign-offs fail only where a pending row
+stands (rtl, routing and electrical). The strict antenna deck finds
+three nets just over the cumulative antenna ratio of 200 on both GDS
+files, one at an input of lane 1's coherent SRAM (243.7) and two at
+standard-cell gates in lane 2 (200.6 and 200.2). The hand-off views of
+``make views`` are those of the ECO's database.
 
 The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
 is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,

@@ -186,6 +186,13 @@ of the search run that fails on the RTL of 1.0:
   The gain is now taken once per update.
 
 These change the netlist, so release 1.0's routed database no longer
-matches the RTL. The layout is built again from synthesis (run route-s8),
-and the figures of sections 2 and 3 stay those of release 1.0 until the
-sign-off commands have run on it.
+matches the RTL. The layout is built again from synthesis (run route-s8).
+Its timing ECO runs further rounds on its own extracted wires while a
+setup, hold or SRAM input slew miss remains, and a clock slew ECO after
+it gives the driver of a clock net the next larger size where a clock
+pin exceeds 140 ps at the typical corner on the extracted wires (one
+buffer on route-s8, whose pin had 150.63 ps). The figures of sections 2
+and 3 stay those of release 1.0. Those of route-s8 are in the README and
+the run record, which also list its open items: the strict antenna deck
+finds three nets just over the cumulative ratio of 200 on route-s8's
+GDS.

@@ -18,7 +18,10 @@ Synthesis gave 129,592 cells (129,350 in route-s6), and every later file
 differs from release 1.0's. The flow reached the timing ECO with the
 figures of section 1. The ECO's one round left a hold miss on an SRAM
 input, which commit 3329f38 mends by further rounds on the ECO's own
-extracted wires (section 2).
+extracted wires (section 2). The sign-off command then found one clock
+pin over its slew limit (section 4), which the clock slew ECO of commit
+e9c6029 mends (section 5), and ``make signoff`` ran on that database
+(section 7).
 
 
 1 Flow to the timing ECO
@@ -113,7 +116,82 @@ second round took 1,469 s for 26 nets, and the first round's 1,203 s for
 4,979 s in all, against 2,737 s with one round.
 
 
-4 Stage times
+4 Sign-off checks before the clock slew ECO
+===========================================
+
+The sign-off command ran its timing checks and the layout checks that
+need no simulation on the final database (``--only
+timing,size,structure,placement,macros,grid``, six jobs, 970 s)::
+
+    PASS  size         2 of 2 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   13 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/typ_1p20V_25C: 150.63 ps (at most 150), u_core/g_lane[2].u_lane/g_channel[0].u_config.g_lfsr[2].u_lfsr.q[2]$_DFF_PN0_/CLK; 1 of 24058 pins over
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          24 of 24 items passed
+    figures: synth_cells=1.2956e+05 ... setup_slack_ns=0.10372 hold_slack_ns=0.030293
+
+electrical fails only on the ``spi_miso`` pad's six items of its pending
+row. The clock slew miss is one pin, 0.63 ps over, and was listed in
+``signoff/pending`` until section 5 mended it. The flow's own reports
+after the finishing stage show the record port at -1.3 ns of setup and -1.5 ns of hold, which is the two-corner
+session's mix of the ``mp_clk`` latency seen since run route-s1; the
+command's one-corner timing meets it.
+
+
+5 The clock slew ECO
+====================
+
+The sign-off command's clocks check on the database of section 3
+(section 4) found one register clock pin at 150.63 ps of slew at the
+typical corner, against the 150 ps limit. The flow's own extraction of the same database
+read 150.632 ps there. The pin's net is a gated-clock leaf::
+
+    net clock_gate_leaf_1148_net driver clock_gate_leaf_1148/X sg13g2_buf_8 loads 7
+     Wire capacitance: 0.1430
+     Total capacitance: 0.1632-0.1638
+    q[2]/CLK 0.150632   q[6]/CLK 0.148654   q[4]/CLK 0.145886
+    q[3]/CLK 0.103107   q[12]/CLK 0.098941  q[11]/CLK 0.097051  q[7]/CLK 0.092401
+
+The seven registers of lane 2's channel 0 LFSR 2 lie over 297 um of pin
+span. The tree's repair judges clock sinks on estimated wires at the
+global route, and the timing ECO judges setup, hold and SRAM input slew,
+so nothing after the detailed route looked at clock pins. Swapping the
+driver for a sg13g2_buf_16 on the same wires gave 121 ps at the worst pin
+and moved the seven registers' clock 19 ps earlier at the typical corner.
+The worst hold path from them (a scan input at the fast corner) went from
+0.10 to 0.09 ns on the final parasitics.
+
+Commit e9c6029 adds the clock slew ECO stage after the timing ECO
+(``flow/scripts/clock_slew_eco.tcl``). It extracts the timing ECO's
+database in a session of its own, times every register, clock gate and
+SRAM clock pin at the typical corner, gives the driver of each net with a
+pin over 0.140 ns the next larger buffer or inverter, legalizes only that
+cell, routes the nets on its pins again and times the result on its own
+extraction. On route-s8's database::
+
+    Clock pins over 0.140 ns of slew at the typical corner: 3
+    Clock slew ECO: clock_gate_leaf_1148 (sg13g2_buf_8) drives ...u_lfsr.q[2]$_DFF_PN0_/CLK
+      at 0.1506 ns over 297.4 um of pin span, to sg13g2_buf_16
+    Clock slew ECO round 1: 1 drivers resized, 2 nets to route again
+    Detailed route: 1120 s
+    Clock pins over 0.140 ns of slew at the typical corner: 0
+
+The buffer moved 18 um in legalization. The detailed route repeated the
+pin access of the whole die for the two nets and ended with no violation
+and no antenna violation. The stage took 1,590 s at 14 threads, and the
+finishing stage 278 s and the GDS 211 s after it.
+
+
+6 Stage times
 =============
 
 The stage times are listed below in seconds, at 12 threads, beside those
@@ -137,55 +215,156 @@ Stage                 route-s8    rebuild-r1
 5_1_3 shift hold      163         206
 5_2 detailed route    5,480       5,733
 5_3 timing ECO        4,979       2,900
-6_1 finishing         314         611
-6_2 GDS               256         314
-sum                   15,254      16,005
+5_4 clock slew ECO    1,590       none
+6_1 finishing         278         611
+6_2 GDS               211         314
+sum                   16,563      16,005
 ====================  ==========  ==========
 
 The timing ECO's first attempt, with one round, took 2,737 s and is not
-in the sum. The detailed route is the longest stage: 4,042 s to no
+in the sum. The clock slew ECO ran at 14 threads, alone, and the
+finishing and GDS figures are those of its database (314 s and 256 s
+before it). The detailed route is the longest stage: 4,042 s to no
 violation, of which the first three passes took 16.9, 15.7 and 15.7 min,
 then 1,438 s for the antenna round of 36 nets, which repeats the pin
 access of the whole die.
 
 
-5 Sign-off checks on the layout
-===============================
+7 make signoff
+==============
 
-The sign-off command ran its timing checks and the layout checks that
-need no simulation on the final database (``--only
-timing,size,structure,placement,macros,grid``, six jobs, 970 s)::
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` ran at commit e9c6029
+on the database of section 5: the frozen design's command at 10 jobs,
+beside it its own checks (the strict antenna deck at 4 threads) and the
+power ECO's build at 4 threads, then the ECO's own checks and its
+command. The frozen design's command ended::
 
-    PASS  size         2 of 2 items passed
-    PASS  placement    3 of 3 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  grid         11 of 11 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  parasitics   3 of 3 items passed
-    OPEN  electrical   13 of 19 items passed
-    PASS  corners      12 of 12 items passed
     PASS  slack        36 of 36 items passed
-    FAIL  clocks       20 of 22 items passed
-            fail slew/func/typ_1p20V_25C: 150.63 ps (at most 150), u_core/g_lane[2].u_lane/g_channel[0].u_config.g_lfsr[2].u_lfsr.q[2]$_DFF_PN0_/CLK; 1 of 24058 pins over
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          24 of 24 items passed
-    figures: synth_cells=1.2956e+05 ... setup_slack_ns=0.10372 hold_slack_ns=0.030293
+    FAIL  clocks       22 of 23 items passed
+            fail pending/slew/*: nothing fails under the pending row tca_chip:clocks:slew/*: remove the row
+    OPEN  electrical   13 of 19 items passed
+    OPEN  routing      5 of 6 items passed
+    OPEN  rtl          5 of 6 items passed
+            fail registers: 2103 of 24039 registers' next states differ from the RTL: ...u_search.clear_address[0], ...
+    PASS  lvs          25 of 25 items passed, 4906 s
+    PASS  drc          3 of 3 items passed, 5244 s
+    SIGNOFF FAIL tca_chip (not signed off): 25 passed; failed: clocks; open: rtl, routing, electrical
 
-electrical fails only on the ``spi_miso`` pad's six items of its pending
-row. The clock slew miss is one pin, 0.63 ps over, and stands in
-``signoff/pending``; the timing ECO's rounds judge setup, hold and SRAM
-input slew, not the slew at clock pins, so the next step is to add that
-to them. The flow's own reports after the finishing stage show the record
-port at -1.3 ns of setup and -1.5 ns of hold, which is the two-corner
-session's mix of the ``mp_clk`` latency seen since run route-s1; the
-command's one-corner timing meets it.
+The one failure is the pending row of the clock pin that section 5
+mended: every clock pin now lies within the limit (118.62 ps at most, 0
+of 24,058 pins over), and the row is taken out. The three open checks
+are the rows of earlier runs: the `spi_miso` pad's locked load, the
+routing check's count of the bond pads' ports and the rtl check's
+unproved registers of the search units (2,103 of 24,039, against 2,104
+of 24,053 on route-s7). Its main figures, written to
+``runs/signoff.csv``:
+
+==========================  ===================  ===================
+Figure                      route-s8             route-s7
+==========================  ===================  ===================
+setup slack                 +0.098 ns            +0.043 ns
+hold slack                  +0.030 ns            +0.037 ns
+clock slew                  118.62 ps            101.86 ps
+static IR, VDD and VSS      10.4 and 8.85 mV     10.29 and 8.72 mV
+power, tracking run         195.71 mW            194.64 mW
+cell area                   2,792,100 um2        2,794,790 um2
+wire length                 9.794 m              9.880 m
+==========================  ===================  ===================
+
+Bench 8 of 8, coverage (lines 100%, branches 99.7%), mutants (28 of 30,
+15 of 20), gatesim 6 of 6 on both netlists, equiv 6 of 6, crossings,
+antenna, power, IR, drc (591 rules and density) and lvs pass. The
+command took 5,268 s.
+
+The own checks took 4,979 s beside it. Scan (chains of 6,011 to 6,019
+registers, every bit), the four-state simulation on both netlists,
+check-rtl (97,883 of 97,883 bits), the core skew (0.554 ns slow, 0.220 ns
+fast, limit 0.6 ns), the utilization (53.13%) and the reserved positions
+pass. The strict antenna deck fails::
+
+      Ant.b_Metal3              4
+      Ant.b_Metal4              6
+      Ant.b_Metal5              6
+      Ant.b_TopMetal1           6
+      Ant.b_TopMetal2           6
+    FAIL  check-antenna  28 violations of 5 rules
+
+The 28 markers are three nets, each marked on every layer above its
+worst, at two gate shapes each:
+
+==================================  ========  ========  ==========================
+Gate                                deck      router    worst layers
+==================================  ========  ========  ==========================
+lane 1's coherent SRAM A_ADDR[6]    243.7     187.97    Metal2 86.5, Metal3 156.4
+lane 2 ``_36410_`` a22oi_1 B2       200.6     199.80    Metal4 161.8
+lane 2 ``_31478_`` nor3_1 A         200.2     199.86    Metal3 198.6
+==================================  ========  ========  ==========================
+
+The router's figures come from ``check_antennas -net NET -verbose`` on
+the final database. For the two standard cells the deck adds the cell's
+Metal1 pin (0.8 and 0.4), which the router leaves out, so nets just
+under 200 by the router's count break the rule. For the SRAM input the
+router leaves out the pin's own metal inside the macro, for which the
+LEF gives a cumulative ratio of 55.4 on Metal2, and the diode beside the
+pin joins the net only through Metal4, so it protects nothing below.
+The sign-off command's antenna check passes, and route-s7's GDS had no
+marker. The three nets stand in ``signoff/pending`` (``check-antenna``)
+until a diode ECO on the routed database mends them.
 
 
-6 Not run
-=========
+8 The power ECO and its sign-off
+================================
 
-The command's bench on the netlists (gatesim), equiv, rtl, crossings,
-routing, antenna, power, ir, drc and lvs did not run on this layout, nor
-did the own checks, the power ECO or the ECO's command. The record of
-``runs/signoff.csv`` still holds release 1.0's figures.
+The power ECO's build ran beside the frozen design's command, at 4
+threads, on route-s8's final database: 4,001 s for the ECO stage, of
+which 2,916 s were its timing round's detailed route, and 403 s for its
+GDS. It added 72 Metal5 and 176 TopMetal1 straps (2 left out for
+spacing) and 4,778 crossing vias, and moved no clock buffer::
+
+    Clock buffers moved: 0, largest move 0.0 um; bunched after: 0 (most neighbours 5)
+      slow        0.084          0.000      0.103          0.000
+      fast        2.526          0.000      0.050          0.000
+
+Its own checks passed but for the strict antenna deck, which marks the
+same 28 shapes as on the frozen design's GDS: the core skew (0.554 ns
+slow, 0.220 ns fast) and the virus run on its final netlist (16 windows
+of 648 cycles, 100% of pins annotated, mean 191.15 mW, Burch's rule met
+from 3 windows). Its command ended::
+
+    PASS  slack        36 of 36 items passed, 1425 s
+    PASS  frozen       7 of 7 items passed, 1682 s
+    PASS  clocks       22 of 22 items passed, 2065 s
+    PASS  ir           2 of 2 items passed, 2633 s
+    PASS  drc          3 of 3 items passed, 5425 s
+    PASS  lvs          25 of 25 items passed, 5459 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 235 s
+    SIGNOFF OPEN tca_chip-eco (not signed off): 28 passed; open: rtl, routing, electrical
+
+The virus IR is 10.9 mV on VDD (0.908%) and 9.34 mV on VSS (0.778%),
+against the ECO's bar of 1.6%, at 209.77 mW. Setup is +0.110 ns and hold
++0.031 ns. The three open checks are the frozen design's rows. The
+command took 5,720 s.
+
+``make signoff`` took 11,497 s from its start to its verdict at 14
+threads for the flow's stages and 10 jobs for each command: the
+finishing stage and the GDS, then the five jobs. It reported::
+
+    make signoff: failed: frozen-command (1) frozen-checks (2) eco-checks (2)
+
+The frozen command failed only on the clock slew row, which is taken
+out, and both own-check jobs on the strict antenna deck alone.
+
+
+9 Hand-off views and what was not run
+=====================================
+
+``make views NUM_CORES=8`` ran on the ECO's database after ``make
+signoff`` and took 320 s, most of it the three Liberty models, each in a
+session of its own corner. It wrote the GDS, LEF, netlist, Liberty and
+SPEF at the slow, typical and fast corners and the two SDC files, with
+their checksums.
+
+The detailed route was not run again after the clock slew ECO, which
+routed only its two nets. The strict antenna deck's three nets are not
+mended.

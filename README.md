@@ -37,83 +37,85 @@ freeze stands, and these mends are its only change since commit 3d48989.
 
 The mends change the netlist, so release 1.0's layout no longer matches
 the RTL. Run route-s8 (runs/route-s8.rst) builds the layout again from
-synthesis in an empty build folder. It reached the GDS at commit
-3329f38, whose timing ECO runs further rounds on its own extracted wires
-(a first round alone left -0.022 ns of hold at an SRAM input). The
-sign-off command's timing and layout checks on it (size, placement,
-structure, grid, macros, parasitics, corners, slack, clocks, electrical,
-sdc, constrained, exceptions) pass but for two: slack is met in both
-modes at every corner (setup +0.104 ns, hold +0.030 ns), while one clock
-pin of 24,058 has 150.63 ps of slew against the 150 ps limit, and
-electrical fails only on the `spi_miso` pad's locked load, as before.
-The command's other checks (the bench on the netlists, equivalence, the
-RTL match, crossings, routing, antennas, power and IR, drc and lvs) and
-the own checks have not run on route-s8, and the power ECO has not been
-built on it. Until they have, the table below gives route-s8's figures
-where a row names it, and release 1.0's elsewhere, which are figures of
-the old netlist.
+synthesis in an empty build folder, with the timing ECO in two rounds on
+its own extracted wires (commit 3329f38) and the clock slew ECO of commit
+e9c6029, which gave one gated-clock leaf buffer the next larger size
+where a register clock pin had 150.63 ps of slew. `make signoff` then ran
+on it at e9c6029 (`SIGNOFF_FLAGS=--record`). The frozen design's command
+finds no failure outside `signoff/pending` once the clock slew row, which
+it no longer needs, is taken out: slack 36 of 36 (setup +0.098 ns, hold
++0.030 ns), clock slew 118.62 ps at most, drc, lvs 25 of 25, antenna,
+IR, gatesim and equiv pass, and rtl, routing and electrical stay open on
+their rows. Of the own checks, the strict antenna deck finds three nets
+over the cumulative ratio of 200 (`check-antenna`, a new pending row);
+the others pass. The power ECO built on this database meets its virus
+IR bar (0.908% against 1.6%), and its command finds no failure outside
+`signoff/pending` (SIGNOFF OPEN on the same three rows); the strict
+antenna deck marks the same three nets on its GDS. The table gives
+route-s8's figures where a row names it, and release 1.0's elsewhere.
 
 `make signoff` from an empty folder, with the ECO and the two sign-off
-commands one after the other, comes to about 7 h 54 min here by the
-measured parts, against the aim of about five hours: the two commands
-alone take 3 h 38 min to 3 h 54 min and cannot run together in the
-machine's 47 GB. This stays open in `signoff/pending` after three
-attempts. Run rebuild-r1 (runs/rebuild-r1.rst) showed that the frozen
-flow builds release 1.0's database again from an empty folder, byte for
-byte, since commit 41cb35e bounds its setup repair by rounds instead of
-minutes. Figures name the run and the commit whose flow produced them;
-every miss stands in `signoff/pending` with its figure.
+commands one after the other, comes to about 7 h 40 min here by the
+measured parts of route-s8, against the aim of about five hours: after
+the routed database, `make signoff` alone took 3 h 12 min, and the two
+commands cannot run together in the machine's 47 GB. This stays open in
+`signoff/pending` after three attempts. Run rebuild-r1
+(runs/rebuild-r1.rst) showed that the frozen flow builds release 1.0's
+database again from an empty folder, byte for byte, since commit 41cb35e
+bounds its setup repair by rounds instead of minutes. Figures name the
+run and the commit whose flow produced them; every miss stands in
+`signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
 blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | bench-v3, 7587e34 | met |
+| Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | route-s8, e9c6029 | met |
 | Bench length | all runs under 40 s together | 27.4 s with little else running; 34.3 s with the flow of route-s8 beside it at 12 threads (bench-v3); 43.2 s inside a clean-clone CI run (cd799f9) and 40.4 s with that CI run beside it (91e23f8), so the budget is missed on a loaded machine (`signoff` figure rtl_simulation_s) | bench-v3, 7587e34; 91e23f8 | met unloaded, over under load |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | bench-v3, 7587e34 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | bench-v3, 7587e34 | met |
-| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s7, b4252ff | met |
-| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0) | route-s7, b4252ff | met |
-| RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves the same 2,104 of 24,053 registers unproved as since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,815 of 97,815 bits) and equiv the final netlist against it | route-s7, b4252ff | open (tool) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | route-s8, e9c6029 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | route-s8, e9c6029 | met |
+| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s8, e9c6029 | met |
+| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0), 24,056 of 24,056 registers | route-s8, e9c6029 | met |
+| RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves 2,103 of 24,039 registers unproved, all in or downstream of the search units, as on every layout since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,883 of 97,883 bits) and equiv the final netlist against it | route-s8, e9c6029 | open (tool) |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
-| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s7, b4252ff | met |
-| Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | on the ECO's final netlist (route-s7, ECO of f949e06; `make check-virus` of 7f47124): 16 windows of 648 cycles, 100% of pins annotated, mean 190.09 mW at the typical corner, spread 1.12 mW, Burch's rule met from 3 windows (needs 0.06); on the synthesized netlist 169.5 mW, rule met from 3 windows (virus-v2) | route-s7, 7f47124; virus-v2, 9512c36 | met on the final netlist |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s8, e9c6029 | met |
+| Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | on the ECO's final netlist (route-s8, ECO at e9c6029; `make check-virus`): 16 windows of 648 cycles, 100% of pins annotated, mean 191.15 mW at the typical corner, spread 1.13 mW, Burch's rule met from 3 windows (needs 0.06); on the synthesized netlist 169.5 mW, rule met from 3 windows (virus-v2) | route-s8, e9c6029; virus-v2, 9512c36 | met on the final netlist |
 | Planned size | 240,000 cells locked | 129,592 cells synthesized (`signoff` size 2 of 2) | route-s8, 6b646b6 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
 | Core utilization at floorplan | 53%, at most 55% | 53.09% (`make check-utilization`) | route-s3, a1104b7 | met |
 | Global route | no overflow | overflow 0 | route-s8, 6b646b6 | met |
-| Detailed route | no violation | 0 after the antenna round and 0 after each of the timing ECO's two routes (router's own count) | route-s8, 3329f38 | met in the router |
-| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s7, b4252ff | open (tool) |
-| Setup, func, slow | WNS >= 0 | +0.104 ns (`signoff` slack 36 of 36, every corner and mode met); +0.043 ns on release 1.0's layout (route-s7) | route-s8, 3329f38 | met |
-| Hold, func and shift | >= 0 at every corner | +0.030 ns, both modes at every corner (`signoff` slack); +0.037 ns on route-s7 | route-s8, 3329f38 | met |
-| Recovery and removal | >= 0 | met (`signoff` slack) | route-s7, b4252ff | met |
-| Core skew | 0.6 ns | 0.532 ns slow, 0.228 ns fast (`make check-skew` on the routed parasitics) | route-s7, b4252ff | met |
-| Record port skew | 0.5 ns around the mean | at most 0.146 ns (`signoff` clocks, every port skew item) | route-s6, 0853d82 | met |
-| Clock slew | 150 ps at the typical corner | 150.63 ps at one of 24,058 clock pins, lane 2's channel 0 LFSR register (`signoff` clocks 20 of 22); at most 101.86 ps on route-s7 | route-s8, 3329f38 | open (one pin) |
-| Slew, capacitance | Liberty's limits | every item but the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs); every SRAM input within its limit since the timing ECO buffers the stage that slows one (3100d13) | route-s7, b4252ff | open (locked load) |
-| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s7, b4252ff | met |
-| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.29 mV (0.858%), VSS 8.72 mV (0.727%) | route-s7, b4252ff | met |
-| Power, tracking run | reported | 194.64 mW at the typical corner | route-s7, b4252ff | reported |
-| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,007 to 6,016 registers) | route-s7, b4252ff | met |
-| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s7, b4252ff | met |
-| Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89 | met |
-| DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), back's Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) no violation of 31 rules | route-s7, b4252ff | met |
-| Recorded figures | `runs/signoff.csv` | 33 main figures of each configuration, written by `signoff run --record` | release-r1, a09aab2 | met |
-| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s7's database (the database built by f949e06 and again by 69897c9): VDD 10.73 mV (0.894%), VSS 9.21 mV (0.767%); 208.32 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.102 ns and hold +0.037 ns, frozen 7 of 7, clocks, drc, lvs 25 of 25, goals, faults); open only rtl, routing and electrical, as the frozen design ; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree | release-r1, 69897c9 | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
-| `make signoff` in five hours | under about five hours | about 7 h 54 min from an empty folder by the measured parts (flow to the GDS 14,450 s in route-s6 and route-s7, frozen command 6,167 s, ECO command 7,852 s); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min | release-r1, c8ad517 | open after three attempts |
+| Detailed route | no violation | 0 after the antenna round, after each of the timing ECO's two routes and after the clock slew ECO's route (router's own count) | route-s8, e9c6029 | met in the router |
+| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s8, e9c6029 | open (tool) |
+| Setup, func, slow | WNS >= 0 | +0.098 ns (`signoff` slack 36 of 36, every corner and mode met); +0.043 ns on release 1.0's layout (route-s7) | route-s8, e9c6029 | met |
+| Hold, func and shift | >= 0 at every corner | +0.030 ns (shift, fast), +0.042 ns in func (`signoff` slack); +0.037 ns on route-s7 | route-s8, e9c6029 | met |
+| Recovery and removal | >= 0 | recovery +1.126 ns, removal +0.157 ns (`signoff` slack) | route-s8, e9c6029 | met |
+| Core skew | 0.6 ns | 0.554 ns slow, 0.220 ns fast (`make check-skew` on the routed parasitics) | route-s8, e9c6029 | met |
+| Record port skew | 0.5 ns around the mean | at most 0.140 ns (`signoff` clocks, every port skew item) | route-s8, e9c6029 | met |
+| Clock slew | 150 ps at the typical corner | 118.62 ps at most, 0 of 24,058 clock pins over (`signoff` clocks); 150.63 ps at one pin before the clock slew ECO | route-s8, e9c6029 | met |
+| Slew, capacitance | Liberty's limits | every item but the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs); every SRAM input within its limit | route-s8, e9c6029 | open (locked load) |
+| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s8, e9c6029 | met |
+| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.4 mV (0.863%), VSS 8.85 mV (0.737%) | route-s8, e9c6029 | met |
+| Power, tracking run | reported | 195.71 mW at the typical corner (clock network 52.77 mW, pads 21.94 mW) | route-s8, e9c6029 | reported |
+| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,011 to 6,019 registers) | route-s8, e9c6029 | met |
+| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s8, e9c6029 | met |
+| Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89; density passes in drc on route-s8 (e9c6029) | met |
+| DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), 942 Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) finds 3 nets over the cumulative ratio of 200 (243.7, 200.6 and 200.2; 28 markers of Ant.b), none on route-s7 | route-s8, e9c6029 | open (`check-antenna`) |
+| Recorded figures | `runs/signoff.csv` | 36 figures of the frozen design, written by `signoff run --record` | route-s8, e9c6029 | met |
+| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s8's database (72 Metal5 and 176 TopMetal1 straps, 4,778 crossing vias): VDD 10.9 mV (0.908%), VSS 9.34 mV (0.778%); 209.77 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.110 ns and hold +0.031 ns, frozen 7 of 7, clocks 22 of 22, drc, lvs 25 of 25, goals 5 of 5, faults); open only rtl, routing and electrical, as the frozen design; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree (five at most on route-s8) | route-s8, e9c6029 | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
+| `make signoff` in five hours | under about five hours | about 7 h 40 min from an empty folder by the measured parts of route-s8: the flow to the timing and clock slew ECOs 16,074 s of stages at 12 and 14 threads, then `make signoff` 11,497 s (finishing, GDS and the five jobs, with the frozen command 5,268 s and the ECO's 5,720 s one after the other); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min | route-s8, e9c6029 | open after three attempts |
 
-![Static IR of the tracking run, VDD left and VSS right, 0 to 10.29 mV from blue to red (run route-s7)](doc/images/tca_chip_ir_tracking.png)
+![Static IR of the tracking run, VDD left and VSS right, 0 to 10.36 mV from blue to red (run route-s8)](doc/images/tca_chip_ir_tracking.png)
 
 The map is the static drop on the tracking run before any ECO (run
-route-s7, flow of commit b4252ff), drawn by `scripts/ir_map.py` from the
+route-s8, flow of commit e9c6029), drawn by `scripts/ir_map.py` from the
 sign-off IR check's node voltages.
 
-![Static IR of the virus run after the power ECO on route-s7's database, VDD left and VSS right, 0 to 10.73 mV (run route-s7, ECO of f949e06)](doc/images/tca_chip_ir_virus_eco.png)
+![Static IR of the virus run after the power ECO on route-s8's database, VDD left and VSS right, 0 to 10.90 mV (run route-s8, ECO at e9c6029)](doc/images/tca_chip_ir_virus_eco.png)
 
-The virus run's static drop after the power ECO of commit f949e06 on
-route-s7's database, from the ECO's sign-off IR check. The maps before
+The virus run's static drop after the power ECO on route-s8's database
+(commit e9c6029), from the ECO's sign-off IR check. The maps before
 and after the power ECO on run route-s4's database (run eco-t2, 0 to
 11 mV):
 
@@ -143,31 +145,39 @@ run with Burch's rule on the ECO's final netlist (`check-virus`); the
 virus IR within its bar after the ECO; `make views`, which builds every
 hand-off view; release 1.0 with its notes.
 
-Closed on the mended RTL (6b646b6): the three faults, each with its
-directed case; the bench with its mutant and coverage bars and its length
-(run bench-v3); and, on the layout of run route-s8, global and detailed
-routing with no violation, the timing ECO ending with no setup, hold or
-SRAM input slew miss on its own extraction, the GDS with seal ring and
-fill, and the sign-off command's size, placement, structure, grid,
-macros, parasitics, corners, slack, sdc, constrained and exceptions
-checks (setup +0.104 ns, hold +0.030 ns).
+Closed on the mended RTL (6b646b6) and the layout of run route-s8 (flow
+of e9c6029): the three faults, each with its directed case; the bench
+with its mutant and coverage bars; global and detailed routing with no
+violation; the timing ECO ending with no setup, hold or SRAM input slew
+miss on its own extraction; the clock slew ECO, after which no clock pin
+exceeds 118.62 ps; the GDS with seal ring and fill; every check of
+`signoff` on the frozen design but the three open rows (size, placement,
+structure, antenna, bench, crossings, equiv, grid, macros, coverage,
+parasitics, corners, slack, gatesim, exceptions, clocks, sdc,
+constrained, mutants, power, ir, drc, lvs, goals, and the record in
+`runs/signoff.csv`); the same on the power ECO, with frozen and faults
+(`SIGNOFF OPEN`); the own checks on both but the strict antenna deck
+(scan, the four-state simulation on both netlists, `check-rtl`, the core
+skew, the utilization, the reserved positions, and the virus run with
+Burch's rule on the ECO's final netlist); the virus IR within its bar
+after the ECO; `make views` on the ECO's database.
 
-Open: the `spi_miso` pad's locked load past its tables (a locked-limit
-row); the RTL match of the sign-off command (a tool row on release 1.0's
-layout, with `check-rtl` standing in); the routing check's count of the
-bond pads' ports (a tool row); the power ECO's clock spreading, which
-moves no buffer (`eco-clock-spreading`); `make signoff` from an empty
-build folder within about five hours (about 7 h 54 min here with the ECO
-and its sign-off, the two commands taking 3 h 38 min to 3 h 54 min of
-it). On route-s8 one clock pin's slew is 0.63 ps over its limit
-(`tca_chip:clocks:slew/*`), and the sign-off command's other checks, the own checks, the power
-ECO and the ECO's command have not run. The bench's check of
-`SEARCH_STATUS` accepts, within a search pass, a new valid flag with the
-previous best phase, as the interface specification allows, but no read
-of the bench lands in such a window, so that part of the check has not
-been seen to act. The 100 ns by which `rst_n` must rise before the first
-shift edge after a reset in test mode (integration notes, section 9) is a
-bound derived from the `func` constraints, not a timed figure.
+Open: the strict antenna deck's three nets on route-s8's GDS, just over
+the cumulative ratio of 200 where the router's own check reads them
+under it (`check-antenna`; a diode ECO on the routed database is the
+next step); the `spi_miso` pad's locked load past its tables (a
+locked-limit row); the RTL match of the sign-off command (a tool row,
+with `check-rtl` standing in); the routing check's count of the bond
+pads' ports (a tool row); the power ECO's clock spreading, which moves no
+buffer (`eco-clock-spreading`); `make signoff` from an empty build folder
+within about five hours (about 7 h 40 min here); the bench's length on a
+loaded machine (`bench-length`). The bench's check of `SEARCH_STATUS`
+accepts, within a search pass, a new valid flag with the previous best
+phase, as the interface specification allows, but no read of the bench
+lands in such a window, so that part of the check has not been seen to
+act. The 100 ns by which `rst_n` must rise before the first shift edge
+after a reset in test mode (integration notes, section 9) is a bound
+derived from the `func` constraints, not a timed figure.
 
 ## Layout of the repository
 
@@ -252,7 +262,10 @@ extracted wires and gives the driver of each clock net with a pin over
 with no pin over, it copies the database. The power ECO runs
 one round on its own routed wires. `make signoff` ran as one command in
 runs route-s2, route-s5 (from the global route on), route-s6 (from an
-empty build folder) and route-s7 (from the timing ECO on, before the ECO
-joined it); `make eco` ran on run route-s4's database (run eco-t2),
-route-s5's (run eco-t3) and route-s7's (runs route-s7 and release-r1); `make views` ran on route-s7's
-first ECO database and again on the mended one (f949e06). The own checks run outside CI.
+empty build folder), route-s7 (from the timing ECO on, before the ECO
+joined it) and route-s8 (from the routed database after the clock slew
+ECO, with the ECO's build, checks and command); `make eco` ran on run
+route-s4's database (run eco-t2), route-s5's (run eco-t3), route-s7's
+(runs route-s7 and release-r1) and route-s8's; `make views` ran on
+route-s7's first ECO database, on the mended one (f949e06) and on
+route-s8's (e9c6029). The own checks run outside CI.
