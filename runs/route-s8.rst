@@ -309,7 +309,15 @@ LEF gives a cumulative ratio of 55.4 on Metal2, and the diode beside the
 pin joins the net only through Metal4, so it protects nothing below.
 The sign-off command's antenna check passes, and route-s7's GDS had no
 marker. The three nets stand in ``signoff/pending`` (``check-antenna``)
-until a diode ECO on the routed database mends them.
+until an ECO on the routed database mends them.
+
+Two probes on the database of section 5 size that ECO. With the
+cumulative ratio of Metal1 to TopMetal2 set to 196 in memory (a margin of
+2% for the cells' Metal1 pins), the router's check flags six nets, the
+two standard-cell nets above among them. With 140 for the nets of the
+SRAM inputs (200 less the pin's 55.4 inside the macro and a margin),
+``check_antennas -net`` flags 1 of the 1,228 macro input nets, lane 1's
+coherent SRAM ``A_ADDR[6]``, in 67 s.
 
 
 8 The power ECO and its sign-off
