@@ -34,7 +34,7 @@ COMMON  = $(SCRIPTS)/open.tcl $(SCRIPTS)/set_rc.tcl $(SDC_FILE)
 # several corners gives the fast model the slow clock-to-output delays
 ABSTRACT_CORNERS = slow typ fast
 
-.PHONY: synth floorplan place cts grt route eco-timing eco-clock final gds abstract handoff stage-timing
+.PHONY: synth floorplan place cts grt route eco-timing eco-clock eco-antenna final gds abstract handoff stage-timing
 .PHONY: place-report picture-routed check-floorplan clean-flow FORCE
 
 synth:     $(RESULTS)/1_2_yosys.v
@@ -45,6 +45,7 @@ grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_2_drt.odb
 eco-timing: $(RESULTS)/5_3_eco.odb
 eco-clock: $(RESULTS)/5_4_clock.odb
+eco-antenna: $(RESULTS)/5_5_antenna.odb
 final:     $(RESULTS)/6_final.odb
 gds:       $(RESULTS)/6_final.gds
 abstract:  $(foreach corner,$(ABSTRACT_CORNERS),$(RESULTS)/tca_chip_$(corner).lib)
@@ -225,14 +226,22 @@ $(STAMPS)/5_4_clock: $(STAMPS)/5_3_eco $(SCRIPTS)/clock_slew_eco.tcl $(SCRIPTS)/
 $(RESULTS)/5_4_clock.odb: $(STAMPS)/5_4_clock | $(RESULTS)/5_3_eco.odb
 	$(call run_stage,5_4_clock,clock_slew_eco)
 
+# Antenna ratios with the cells' Metal1 pins and the SRAM pins' own metal,
+# mended by ECO
+$(STAMPS)/5_5_antenna: $(STAMPS)/5_4_clock $(SCRIPTS)/antenna_eco.tcl $(SCRIPTS)/timing_mend.tcl $(SCRIPTS)/extract.tcl \
+                       $(SCRIPTS)/route.tcl $(SCRIPTS)/fastroute.tcl $(COMMON) FORCE
+	$(call update_stamp,Routing Antenna_ECO)
+$(RESULTS)/5_5_antenna.odb: $(STAMPS)/5_5_antenna | $(RESULTS)/5_4_clock.odb
+	$(call run_stage,5_5_antenna,antenna_eco)
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
 # Database, netlist, DEF, constraints, LEF abstract and SPEF of each corner
-$(STAMPS)/6_1_final: $(STAMPS)/5_4_clock $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
+$(STAMPS)/6_1_final: $(STAMPS)/5_5_antenna $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(COMMON) FORCE
 	$(call update_stamp,Finishing)
-$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_4_clock.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/6_1_final | $(RESULTS)/5_5_antenna.odb
 	$(call run_stage,6_1_final,final)
 
 # The stock merge streams the DEF with the kit's cells, pads and SRAMs. The

@@ -67,14 +67,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/6_1_eco | $(ECO_VARS)
 # Finishing
 # ----------------------------------------------------------------------------
 
-# The finishing stage of the frozen flow opens 5_4_clock.odb, so the ECO's
+# The finishing stage of the frozen flow opens 5_5_antenna.odb, so the ECO's
 # database is linked under that name and the same script writes the
 # netlist, DEF, abstract LEF and parasitics
 $(ECO_STAMPS)/6_2_final: $(ECO_STAMPS)/6_1_eco $(SCRIPTS)/final.tcl $(COMMON) FORCE
 	$(update_stamp)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/6_2_final | $(ECO_RESULTS)/6_1_fill.odb
-	@ln -sf 6_1_fill.odb $(ECO_RESULTS)/5_4_clock.odb
+	@ln -sf 6_1_fill.odb $(ECO_RESULTS)/5_5_antenna.odb
 	@echo "== 6_2_eco_final"
 	@cd $(BUILD) && FLOW_VARS=$(ECO_VARS) $(OPENROAD) $(CURDIR)/$(SCRIPTS)/final.tcl 2>&1 | tee $(ECO_LOGS)/6_2_final.log
 

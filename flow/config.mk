@@ -275,6 +275,19 @@ export CLOCK_ECO_SLEW   = 0.140
 export CLOCK_ECO_ROUNDS = 2
 
 # ----------------------------------------------------------------------------
+# Antenna ECO
+# ----------------------------------------------------------------------------
+
+# The antenna ECO judges the routed nets by each layer's cumulative ratio
+# less this margin (percent), which covers a cell's Metal1 pin (0.8 at a
+# sg13g2_a22oi_1 input in run route-s8), and an SRAM input's net by that
+# bound less the pin's own ratio. A flagged SRAM input gets this buffer
+# beside its pin. Up to this many rounds.
+export ANTENNA_ECO_MARGIN = 2
+export ANTENNA_ECO_BUFFER = sg13g2_buf_4
+export ANTENNA_ECO_ROUNDS = 2
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
-open_tree_stage 5_4_clock.odb
+open_tree_stage 5_5_antenna.odb
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
