@@ -376,3 +376,38 @@ their checksums.
 The detailed route was not run again after the clock slew ECO, which
 routed only its two nets. The strict antenna deck's three nets are not
 mended.
+
+
+10 The antenna ECO
+==================
+
+The antenna ECO stage (``flow/scripts/antenna_eco.tcl``, after the clock
+slew ECO) judges the routed nets by the tighter bounds of the probes in
+section 7: each layer's cumulative ratio less 2%, and for the nets of
+the SRAM inputs that bound less the pin's own ratio from the SRAM's LEF
+(310 pins carry one). It ran at 10 threads on the database of section 5,
+beside a CI run::
+
+    Antenna ECO round 1: 1 SRAM inputs and 14 gates over the bounds
+    Antenna ECO: u_core/g_lane\[1\].u_lane/u_sram_coherent/u_macro/A_ADDR[6] buffered by antenna_buf_1
+    Antenna ECO: u_core/g_lane\[2\].u_lane/_31478_/A, diode antenna_diode_5
+    Antenna ECO: u_core/g_lane\[2\].u_lane/_36410_/B2, diode antenna_diode_10
+    Antenna ECO round 1: 15 new cells, 8 nets to route again
+    Detailed route: 1229 s
+    Antenna ECO round 2: 0 SRAM inputs and 0 gates over the bounds
+    5_5_antenna 1489 s
+
+The 14 gates lie on six nets, those of the probe. Each diode stands
+within 9 um of its gate. The SRAM pin's buffer could not stand beside
+the pin, since the SRAM's keep-out leaves no free site there, and the
+legalizer put it 143.8 um away, so the pin's net is about 149 um long;
+by the router's count it lies under the SRAM's bound of 140.6. The
+finishing stage (263 s) and the GDS (201 s) followed. The sign-off
+command's timing checks on the new database (``--only timing``, five
+jobs) pass but for the ``spi_miso`` pad's pending row: slack 36 of 36
+with setup +0.097 ns and hold +0.030 ns, clocks 22 of 22 with 118.62 ps
+of clock slew at most.
+
+The strict antenna deck on the new GDS (``make check-antenna
+ANTENNA_THREADS=14``) had not ended when this record was written; it
+runs on one core for most of its time.

@@ -54,6 +54,16 @@ IR bar (0.908% against 1.6%), and its command finds no failure outside
 antenna deck marks the same three nets on its GDS. The table gives
 route-s8's figures where a row names it, and release 1.0's elsewhere.
 
+The flow then gained an antenna ECO stage after the clock slew ECO
+(commit 25f6173), for the strict deck's three nets. On route-s8's
+database it put a diode at 14 gates of six nets and a buffer at the SRAM
+input, and the router's check under its tighter bounds then flagged
+nothing; the sign-off command's timing checks on the result pass as
+before (setup +0.097 ns, hold +0.030 ns, clocks 22 of 22, electrical
+open on its row). The strict antenna deck on its GDS had not ended when this was written. The rest of `make signoff` has not run
+on that database, so the table's route-s8 figures are those of e9c6029,
+the database before it.
+
 `make signoff` from an empty folder, with the ECO and the two sign-off
 commands one after the other, comes to about 7 h 40 min here by the
 measured parts of route-s8, against the aim of about five hours: after
@@ -164,8 +174,8 @@ after the ECO; `make views` on the ECO's database.
 
 Open: the strict antenna deck's three nets on route-s8's GDS, just over
 the cumulative ratio of 200 where the router's own check reads them
-under it (`check-antenna`; a diode ECO on the routed database is the
-next step); the `spi_miso` pad's locked load past its tables (a
+under it (`check-antenna`; the antenna ECO stage mends them on the
+router's count, and `make signoff` has not yet run on its database); the `spi_miso` pad's locked load past its tables (a
 locked-limit row); the RTL match of the sign-off command (a tool row,
 with `check-rtl` standing in); the routing check's count of the bond
 pads' ports (a tool row); the power ECO's clock spreading, which moves no
@@ -259,7 +269,13 @@ stage after it (`make eco-clock`, `flow/scripts/clock_slew_eco.tcl`) times
 every register, clock gate and SRAM clock pin at the typical corner on the
 extracted wires and gives the driver of each clock net with a pin over
 0.140 ns the next larger buffer or inverter, then routes its nets again;
-with no pin over, it copies the database. The power ECO runs
+with no pin over, it copies the database. The antenna ECO stage after it
+(`make eco-antenna`, `flow/scripts/antenna_eco.tcl`) judges the routed
+nets by each layer's cumulative antenna ratio less 2%, which covers the
+cells' Metal1 pins that the router's check leaves out, and an SRAM
+input's net by that bound less the pin's own ratio inside the macro; it
+puts a diode beside each flagged gate and a buffer beside each flagged
+SRAM pin, then routes the touched nets again. The power ECO runs
 one round on its own routed wires. `make signoff` ran as one command in
 runs route-s2, route-s5 (from the global route on), route-s6 (from an
 empty build folder), route-s7 (from the timing ECO on, before the ECO
