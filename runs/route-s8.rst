@@ -409,5 +409,9 @@ with setup +0.097 ns and hold +0.030 ns, clocks 22 of 22 with 118.62 ps
 of clock slew at most.
 
 The strict antenna deck on the new GDS (``make check-antenna
-ANTENNA_THREADS=14``) had not ended when this record was written; it
-runs on one core for most of its time.
+ANTENNA_THREADS=14``) took 3973 s, mostly on one core, and passed::
+
+    PASS  check-antenna  no violation of 31 rules
+
+``make signoff`` has not run on this database: its other checks, the
+power ECO built on it and the two commands are the next run.

@@ -60,7 +60,7 @@ database it put a diode at 14 gates of six nets and a buffer at the SRAM
 input, and the router's check under its tighter bounds then flagged
 nothing; the sign-off command's timing checks on the result pass as
 before (setup +0.097 ns, hold +0.030 ns, clocks 22 of 22, electrical
-open on its row). The strict antenna deck on its GDS had not ended when this was written. The rest of `make signoff` has not run
+open on its row). The strict antenna deck on its GDS finds no violation of its 31 rules (`make check-antenna`, 3973 s). The rest of `make signoff` has not run
 on that database, so the table's route-s8 figures are those of e9c6029,
 the database before it.
 
@@ -174,8 +174,9 @@ after the ECO; `make views` on the ECO's database.
 
 Open: the strict antenna deck's three nets on route-s8's GDS, just over
 the cumulative ratio of 200 where the router's own check reads them
-under it (`check-antenna`; the antenna ECO stage mends them on the
-router's count, and `make signoff` has not yet run on its database); the `spi_miso` pad's locked load past its tables (a
+under it (`check-antenna`; the antenna ECO stage mends them, and the
+strict deck passes on its GDS, but `make signoff` has not yet run on its
+database); the `spi_miso` pad's locked load past its tables (a
 locked-limit row); the RTL match of the sign-off command (a tool row,
 with `check-rtl` standing in); the routing check's count of the bond
 pads' ports (a tool row); the power ECO's clock spreading, which moves no
