@@ -415,3 +415,6 @@ ANTENNA_THREADS=14``) took 3973 s, mostly on one core, and passed::
 
 ``make signoff`` has not run on this database: its other checks, the
 power ECO built on it and the two commands are the next run.
+
+``make picture-routed`` drew the final database after the antenna ECO
+(``doc/images/tca_chip_routed.png``, 34 s).

@@ -9,11 +9,11 @@ FLL assist, bit detection, normalized DLL). One eight-word measurement record
 per channel and epoch leaves on an 8-bit source-synchronous port; an SPI port
 holds the registers. The chip has 68 pads on a square die.
 
-![Routed tca_chip, run route-s8 on commit 3329f38, coloured by unit](doc/images/tca_chip_routed.png)
+![Routed tca_chip, run route-s8 on commit 25f6173, coloured by unit](doc/images/tca_chip_routed.png)
 
-The picture is the routed design of run route-s8 (flow of commit 3329f38,
-RTL of 6b646b6), with the standard cells coloured by unit. Each lane
-fills the quadrant of its SRAM pair (north-west, north-east and
+The picture is the routed design of run route-s8 after its antenna ECO
+(flow of commit 25f6173, RTL of 6b646b6), with the standard cells
+coloured by unit. Each lane fills the quadrant of its SRAM pair (north-west, north-east and
 south-west), the loop engine the south-east quadrant, and the data enter
 at the sample crossing in the west and leave through the formatter and
 its record banks in the east.
