@@ -114,7 +114,7 @@ blocks does not apply to it.
 | DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), 942 Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) finds 3 nets over the cumulative ratio of 200 (243.7, 200.6 and 200.2; 28 markers of Ant.b), none on route-s7 | route-s8, e9c6029 | open (`check-antenna`) |
 | Recorded figures | `runs/signoff.csv` | 36 figures of the frozen design, written by `signoff run --record` | route-s8, e9c6029 | met |
 | Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s8's database (72 Metal5 and 176 TopMetal1 straps, 4,778 crossing vias): VDD 10.9 mV (0.908%), VSS 9.34 mV (0.778%); 209.77 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.110 ns and hold +0.031 ns, frozen 7 of 7, clocks 22 of 22, drc, lvs 25 of 25, goals 5 of 5, faults); open only rtl, routing and electrical, as the frozen design; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree (five at most on route-s8) | route-s8, e9c6029 | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
-| `make signoff` in five hours | under about five hours | about 7 h 40 min from an empty folder by the measured parts of route-s8: the flow to the timing and clock slew ECOs 16,074 s of stages at 12 and 14 threads, then `make signoff` 11,497 s (finishing, GDS and the five jobs, with the frozen command 5,268 s and the ECO's 5,720 s one after the other); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min | route-s8, e9c6029 | open after three attempts |
+| `make signoff` in five hours | under about five hours | about 7 h 40 min from an empty folder by the measured parts of route-s8: the flow to the timing and clock slew ECOs 16,074 s of stages at 12 and 14 threads, then `make signoff` 11,497 s (finishing, GDS and the five jobs, with the frozen command 5,268 s and the ECO's 5,720 s one after the other); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min; the antenna ECO of 25f6173 adds 1,489 s where it mends a net, about 8 h 05 min in all | route-s8, e9c6029 and 25f6173 | open after three attempts |
 
 ![Static IR of the tracking run, VDD left and VSS right, 0 to 10.36 mV from blue to red (run route-s8)](doc/images/tca_chip_ir_tracking.png)
 
