@@ -65,7 +65,7 @@ on that database, so the table's route-s8 figures are those of e9c6029,
 the database before it.
 
 `make signoff` from an empty folder, with the ECO and the two sign-off
-commands one after the other, comes to about 7 h 40 min here by the
+commands one after the other, comes to about 8 h 05 min here by the
 measured parts of route-s8, against the aim of about five hours: after
 the routed database, `make signoff` alone took 3 h 12 min, and the two
 commands cannot run together in the machine's 47 GB. This stays open in
@@ -181,7 +181,7 @@ locked-limit row); the RTL match of the sign-off command (a tool row,
 with `check-rtl` standing in); the routing check's count of the bond
 pads' ports (a tool row); the power ECO's clock spreading, which moves no
 buffer (`eco-clock-spreading`); `make signoff` from an empty build folder
-within about five hours (about 7 h 40 min here); the bench's length on a
+within about five hours (about 8 h 05 min here with the antenna ECO); the bench's length on a
 loaded machine (`bench-length`). The bench's check of `SEARCH_STATUS`
 accepts, within a search pass, a new valid flag with the previous best
 phase, as the interface specification allows, but no read of the bench
