@@ -409,8 +409,9 @@ figures are listed below.
      - 9.34 mV (0.778%)
      - (1313.2, 2229.9) um
 
-The tracking figures come from the sign-off IR check of run route-s8 (flow
-of commit e9c6029), fed at the six pads of each rail; their map is
+The tracking figures come from the sign-off IR check of run route-s8
+after its antenna ECO (flow of commit 25f6173, checked at commit
+03e98dd), fed at the six pads of each rail; their map is
 ``doc/images/tca_chip_ir_tracking.png``. The virus figures come from the
 same check of the ECO's sign-off configuration on the power ECO built on
 route-s8's final database at the same commit; their map is
@@ -431,12 +432,10 @@ The layout is not signed off. The README gives the state of each target,
 with the run that measured it, and the release notes list the open items
 of release 1.0. On the layout of run route-s8, the frozen design and the
 power-virus ECO built on it meet slack, clocks, IR, drc and lvs, and the
-ECO its frozen table; both sign-offs fail only where a pending row
-stands (rtl, routing and electrical). The strict antenna deck finds
-three nets just over the cumulative antenna ratio of 200 on both GDS
-files, one at an input of lane 1's coherent SRAM (243.7) and two at
-standard-cell gates in lane 2 (200.6 and 200.2). The hand-off views of
-``make views`` are those of the ECO's database.
+ECO its frozen table; both sign-off commands find no failure outside
+the pending rows (rtl, routing and electrical). After the flow's antenna
+ECO the strict antenna deck finds no violation on either GDS. The
+hand-off views of ``make views`` are those of the ECO's database.
 
 The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
 is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,

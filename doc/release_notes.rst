@@ -191,8 +191,12 @@ Its timing ECO runs further rounds on its own extracted wires while a
 setup, hold or SRAM input slew miss remains, and a clock slew ECO after
 it gives the driver of a clock net the next larger size where a clock
 pin exceeds 140 ps at the typical corner on the extracted wires (one
-buffer on route-s8, whose pin had 150.63 ps). The figures of sections 2
-and 3 stay those of release 1.0. Those of route-s8 are in the README and
-the run record, which also list its open items: the strict antenna deck
-finds three nets just over the cumulative ratio of 200 on route-s8's
-GDS.
+buffer on route-s8, whose pin had 150.63 ps). An antenna ECO after that
+judges the routed nets by each layer's cumulative ratio less 2% and an
+SRAM input's net by that bound less the pin's own ratio inside the
+macro, and puts a diode beside each flagged gate and a buffer beside
+each flagged SRAM pin (14 gates and one SRAM address input on route-s8,
+where the strict antenna deck had found three nets just over the ratio
+of 200). The figures of sections 2 and 3 stay those of release 1.0.
+Those of route-s8 are in the README and the run record, which also list
+its open items.

@@ -374,8 +374,8 @@ SPEF at the slow, typical and fast corners and the two SDC files, with
 their checksums.
 
 The detailed route was not run again after the clock slew ECO, which
-routed only its two nets. The strict antenna deck's three nets are not
-mended.
+routed only its two nets. The strict antenna deck's three nets were
+mended later, by the antenna ECO of section 10.
 
 
 10 The antenna ECO
@@ -413,8 +413,96 @@ ANTENNA_THREADS=14``) took 3973 s, mostly on one core, and passed::
 
     PASS  check-antenna  no violation of 31 rules
 
-``make signoff`` has not run on this database: its other checks, the
-power ECO built on it and the two commands are the next run.
+Section 11 gives ``make signoff`` on this database.
 
 ``make picture-routed`` drew the final database after the antenna ECO
 (``doc/images/tca_chip_routed.png``, 34 s).
+
+
+11 make signoff after the antenna ECO
+=====================================
+
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` ran at commit
+03e98dd, whose flow is that of 25f6173, on the database of section 10.
+The stage stamps matched, so the finishing stage and the GDS were not
+run again: the five jobs started at once, and the whole took 12,131 s.
+
+The frozen design's command (5,790 s at 10 jobs) ended::
+
+    PASS  slack        36 of 36 items passed, 1143 s
+    PASS  clocks       22 of 22 items passed, 1831 s
+    OPEN  electrical   13 of 19 items passed, 1129 s
+    OPEN  routing      5 of 6 items passed, 2502 s
+    OPEN  rtl          5 of 6 items passed, 4669 s
+    PASS  lvs          25 of 25 items passed, 5425 s
+    PASS  drc          3 of 3 items passed, 5766 s
+    SIGNOFF OPEN tca_chip (not signed off): 26 passed; open: rtl, routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, placement, structure,
+antenna, crossings (11 of 11), grid, equiv (24,056 of 24,056 registers),
+bench 8 of 8, coverage (lines 100%, branches 99.7%), macros, parasitics,
+corners, gatesim 6 of 6, exceptions, constrained, sdc, power, mutants (28
+of 30, 15 of 20), ir and goals. The three open checks are the rows of
+earlier runs, unchanged: the ``spi_miso`` pad's 10.25 pF, the 40 bond-pad
+ports on TopMetal2 and 2,103 of 24,039 registers of the search units that
+the rtl check leaves unproved. The bench's three runs took 40.4 s
+(``rtl_simulation_s``), with the own checks and the ECO build beside them.
+
+==========================  ===================  ===================
+Figure                      03e98dd              e9c6029
+==========================  ===================  ===================
+setup slack                 +0.097 ns            +0.098 ns
+hold slack                  +0.030 ns            +0.030 ns
+clock slew                  118.62 ps            118.62 ps
+record port skew, func      0.140 ns             0.140 ns
+static IR, VDD and VSS      10.4 and 8.85 mV     10.4 and 8.85 mV
+power, tracking run         195.71 mW            195.71 mW
+cell area                   2,792,190 um2        2,792,100 um2
+wire length                 9.794 m              9.794 m
+==========================  ===================  ===================
+
+The own checks took 5,398 s beside it and all passed: scan (6,011 to
+6,019 registers a chain, every bit), the four-state simulation on both
+netlists, check-rtl (97,883 of 97,883 bits), the core skew (0.554 ns
+slow, 0.220 ns fast), the utilization (53.13%), the reserved positions,
+and the strict antenna deck::
+
+    PASS  check-antenna  no violation of 31 rules
+
+The power ECO's build ran beside the frozen command at 4 threads: 4,586 s
+for the ECO stage (its timing round's detailed route 3,184 s) and 424 s
+for its GDS. As on the database before, it added 72 Metal5 and 176
+TopMetal1 straps (2 left out for spacing), 2,271 via stacks and 4,778
+crossing vias, moved no clock buffer (five neighbours at most) and
+buffered 10 wires in its timing round. Its own checks took 5,716 s and
+passed: the strict antenna deck on its GDS (no violation of 31 rules),
+the core skew (0.554 and 0.220 ns) and the virus run on its final
+netlist (16 windows, mean 191.152 mW, spread 1.126 mW, Burch's rule met
+from 3 windows). Its command (6,340 s) ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          25 of 25 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       1 of 1 items passed
+    SIGNOFF OPEN tca_chip-eco (not signed off): 28 passed; open: rtl, routing, electrical; not applicable: rebuilt, levels, record
+
+The virus IR is 10.9 mV on VDD (0.908%) and 9.34 mV on VSS (0.778%),
+against the ECO's bar of 1.6%, at 209.77 mW. Setup is +0.113 ns and hold
++0.031 ns. ``runs/signoff.csv`` holds the figures of both commands, and
+the IR maps of the README were drawn again from the two IR checks.
+Every job ended with status 0.
+
+The flow's own final report of the ECO, with the slow and fast corners
+in one session, lists -1.300 ns of setup and -1.532 ns of hold, all in
+the record port's group: there ``mp_clk`` takes its latency from both
+corners, which is why that group is judged in a session of one corner
+(``flow/scripts/open.tcl``); the sign-off command times each corner
+alone and meets both.
+
+``make views NUM_CORES=8`` then ran on the ECO's database in 318 s and
+wrote the hand-off views (GDS, LEF, netlist, Liberty and SPEF at the
+three corners, the two SDC files) with their checksums.

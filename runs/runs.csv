@@ -40,3 +40,5 @@ route-s8 b,3329f38,2026-12-28,"timing ECO again with rounds on its own extractio
 route-s8 c,e9c6029,2026-12-28,"clock slew ECO (one leaf buffer to sg13g2_buf_16), finishing, GDS and make signoff with --record: the frozen command fails only on the clock slew pending row that it no longer needs (open: rtl, routing, electrical); own checks pass but check-antenna (3 nets over 200)",3,0.098,0,0.030,0,0,2792100,129592,runs/route-s8.rst
 route-s8 eco,e9c6029,2026-12-28,"power ECO on route-s8's database and its sign-off: virus IR 0.908% (VDD 10.9 mV), SIGNOFF OPEN (open: rtl, routing, electrical); check-antenna marks the frozen design's 3 nets; no clock buffer moved",3,0.110,0,0.031,0,0,2792244,,runs/route-s8.rst
 route-s8 d,25f6173,2026-12-28,"antenna ECO (14 diodes on six nets, one SRAM input buffer), finishing and GDS; sign-off timing group: slack 36 of 36, clocks 22 of 22, electrical open on its row; strict antenna deck: no violation of 31 rules",3,0.097,0,0.030,0,0,,,runs/route-s8.rst
+route-s8 e,03e98dd,2026-12-28,"make signoff with --record on the antenna ECO's database: frozen command SIGNOFF OPEN (26 passed; open: rtl, routing, electrical); every own check passes, check-antenna included; 12,131 s",3,0.097,0,0.030,0,0,2792189,129592,runs/route-s8.rst
+route-s8 eco2,03e98dd,2026-12-28,"power ECO on the antenna ECO's database and its sign-off: virus IR 0.908% (VDD 10.9 mV), SIGNOFF OPEN (28 passed; open: rtl, routing, electrical); own checks pass, check-antenna included; no clock buffer moved",3,0.113,0,0.031,0,0,2792334,,runs/route-s8.rst

@@ -38,36 +38,30 @@ freeze stands, and these mends are its only change since commit 3d48989.
 The mends change the netlist, so release 1.0's layout no longer matches
 the RTL. Run route-s8 (runs/route-s8.rst) builds the layout again from
 synthesis in an empty build folder, with the timing ECO in two rounds on
-its own extracted wires (commit 3329f38) and the clock slew ECO of commit
+its own extracted wires (commit 3329f38), the clock slew ECO of commit
 e9c6029, which gave one gated-clock leaf buffer the next larger size
-where a register clock pin had 150.63 ps of slew. `make signoff` then ran
-on it at e9c6029 (`SIGNOFF_FLAGS=--record`). The frozen design's command
-finds no failure outside `signoff/pending` once the clock slew row, which
-it no longer needs, is taken out: slack 36 of 36 (setup +0.098 ns, hold
-+0.030 ns), clock slew 118.62 ps at most, drc, lvs 25 of 25, antenna,
-IR, gatesim and equiv pass, and rtl, routing and electrical stay open on
-their rows. Of the own checks, the strict antenna deck finds three nets
-over the cumulative ratio of 200 (`check-antenna`, a new pending row);
-the others pass. The power ECO built on this database meets its virus
-IR bar (0.908% against 1.6%), and its command finds no failure outside
-`signoff/pending` (SIGNOFF OPEN on the same three rows); the strict
-antenna deck marks the same three nets on its GDS. The table gives
-route-s8's figures where a row names it, and release 1.0's elsewhere.
-
-The flow then gained an antenna ECO stage after the clock slew ECO
-(commit 25f6173), for the strict deck's three nets. On route-s8's
-database it put a diode at 14 gates of six nets and a buffer at the SRAM
-input, and the router's check under its tighter bounds then flagged
-nothing; the sign-off command's timing checks on the result pass as
-before (setup +0.097 ns, hold +0.030 ns, clocks 22 of 22, electrical
-open on its row). The strict antenna deck on its GDS finds no violation of its 31 rules (`make check-antenna`, 3973 s). The rest of `make signoff` has not run
-on that database, so the table's route-s8 figures are those of e9c6029,
-the database before it.
+where a register clock pin had 150.63 ps of slew, and the antenna ECO of
+commit 25f6173, which put a diode at 14 gates of six nets and a buffer
+at one SRAM address input, the nets that the kit's antenna deck counts
+over the cumulative ratio of 200 where the router's own check reads them
+under it. `make signoff` then ran on that database at commit 03e98dd,
+whose flow is that of 25f6173 (`SIGNOFF_FLAGS=--record`). The frozen
+design's command finds no failure outside `signoff/pending` (SIGNOFF
+OPEN, 26 checks passed): slack 36 of 36 (setup +0.097 ns, hold +0.030
+ns), clock slew 118.62 ps at most, drc, lvs 25 of 25, antenna, IR,
+gatesim and equiv pass, and rtl, routing and electrical stay open on
+their rows. Every own check passes on it, the strict antenna deck
+included (no violation of its 31 rules). The power ECO built on this
+database meets its virus IR bar (0.908% against 1.6%), and its command
+finds no failure outside `signoff/pending` (SIGNOFF OPEN, 28 checks
+passed, on the same three rows); its own checks pass, the strict antenna
+deck on its GDS included. The table gives route-s8's figures where a row
+names it, and release 1.0's elsewhere.
 
 `make signoff` from an empty folder, with the ECO and the two sign-off
-commands one after the other, comes to about 8 h 05 min here by the
+commands one after the other, comes to about 8 h 15 min here by the
 measured parts of route-s8, against the aim of about five hours: after
-the routed database, `make signoff` alone took 3 h 12 min, and the two
+the antenna ECO, `make signoff` alone took 3 h 22 min, and the two
 commands cannot run together in the machine's 47 GB. This stays open in
 `signoff/pending` after three attempts. Run rebuild-r1
 (runs/rebuild-r1.rst) showed that the frozen flow builds release 1.0's
@@ -81,51 +75,52 @@ blocks does not apply to it.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | route-s8, e9c6029 | met |
-| Bench length | all runs under 40 s together | 27.4 s with little else running; 34.3 s with the flow of route-s8 beside it at 12 threads (bench-v3); 43.2 s inside a clean-clone CI run (cd799f9) and 40.4 s with that CI run beside it (91e23f8), so the budget is missed on a loaded machine (`signoff` figure rtl_simulation_s) | bench-v3, 7587e34; 91e23f8 | met unloaded, over under load |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | route-s8, e9c6029 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | route-s8, e9c6029 | met |
-| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s8, e9c6029 | met |
-| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0), 24,056 of 24,056 registers | route-s8, e9c6029 | met |
-| RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves 2,103 of 24,039 registers unproved, all in or downstream of the search units, as on every layout since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,883 of 97,883 bits) and equiv the final netlist against it | route-s8, e9c6029 | open (tool) |
+| Bench | every run passes | 3 runs (the search run with the directed cases of the three mended faults), `signoff` bench 8 of 8 items | route-s8, 03e98dd | met |
+| Bench length | all runs under 40 s together | 27.4 s with little else running; 34.3 s with the flow of route-s8 beside it at 12 threads (bench-v3); 43.2 s inside a clean-clone CI run (cd799f9) and 40.4 s with that CI run beside it (91e23f8); 40.4 s inside `make signoff` with its own checks and the ECO build beside it (route-s8, 03e98dd), so the budget is missed on a loaded machine (`signoff` figure rtl_simulation_s) | bench-v3, 7587e34; 91e23f8; route-s8, 03e98dd | met unloaded, over under load |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 15 of 20; `signoff` mutants 2 of 2 items | route-s8, 03e98dd | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches; `signoff` coverage 6 of 6 | route-s8, 03e98dd | met |
+| Gatesim | every run from three random starts and all ones, synthesized and final netlists | 6 of 6 items, both netlists | route-s8, 03e98dd | met |
+| Equivalence of the final netlist to the synthesized one | proved | equiv 6 of 6 (scan_en = 0), 24,056 of 24,056 registers | route-s8, 03e98dd | met |
+| RTL match of the final netlist | proved | `signoff` rtl (version 1.6d) leaves 2,103 of 24,039 registers unproved, all in or downstream of the search units, as on every layout since route-s3 (a `tool:` row); `check-rtl` proves the synthesized netlist against the RTL (97,883 of 97,883 bits) and equiv the final netlist against it | route-s8, 03e98dd | open (tool) |
 | Lane throughput | at least 995 channel-samples per lane per 1000 cycles | 1000 | bench, ea9ba7d | met |
 | Loop closure | at most 40 cycles without contention, 34 + 4k with k ahead | 33 cycles (ea9ba7d); 63 cycles with 8 ahead (3d48989) | bench | met |
-| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s8, e9c6029 | met |
-| Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | on the ECO's final netlist (route-s8, ECO at e9c6029; `make check-virus`): 16 windows of 648 cycles, 100% of pins annotated, mean 191.15 mW at the typical corner, spread 1.13 mW, Burch's rule met from 3 windows (needs 0.06); on the synthesized netlist 169.5 mW, rule met from 3 windows (virus-v2) | route-s8, e9c6029; virus-v2, 9512c36 | met on the final netlist |
+| Memory BIST over SPI | pass for every macro, refusals of R8, shown on the final netlist | 8 of 8 macros pass in the epoch run, which gatesim ran on the final netlist | route-s8, 03e98dd | met |
+| Virus run and its length | every channel tracking and searching, Burch's rule within 40,000 cycles | on the ECO's final netlist (route-s8, ECO at 03e98dd; `make check-virus`): 16 windows of 648 cycles, 100% of pins annotated, mean 191.15 mW at the typical corner, spread 1.13 mW, Burch's rule met from 3 windows (needs 0.06); on the synthesized netlist 169.5 mW, rule met from 3 windows (virus-v2) | route-s8, 03e98dd; virus-v2, 9512c36 | met on the final netlist |
 | Planned size | 240,000 cells locked | 129,592 cells synthesized (`signoff` size 2 of 2) | route-s8, 6b646b6 | met |
 | Die area | 8,520,000 to 8,870,000 um2 | 8,693,063 um2 (2,948.40 um square, fixed outline) | place-f1, 5ae79ef | met |
 | Core utilization at floorplan | 53%, at most 55% | 53.09% (`make check-utilization`) | route-s3, a1104b7 | met |
 | Global route | no overflow | overflow 0 | route-s8, 6b646b6 | met |
-| Detailed route | no violation | 0 after the antenna round, after each of the timing ECO's two routes and after the clock slew ECO's route (router's own count) | route-s8, e9c6029 | met in the router |
-| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s8, e9c6029 | open (tool) |
-| Setup, func, slow | WNS >= 0 | +0.098 ns (`signoff` slack 36 of 36, every corner and mode met); +0.043 ns on release 1.0's layout (route-s7) | route-s8, e9c6029 | met |
-| Hold, func and shift | >= 0 at every corner | +0.030 ns (shift, fast), +0.042 ns in func (`signoff` slack); +0.037 ns on route-s7 | route-s8, e9c6029 | met |
-| Recovery and removal | >= 0 | recovery +1.126 ns, removal +0.157 ns (`signoff` slack) | route-s8, e9c6029 | met |
-| Core skew | 0.6 ns | 0.554 ns slow, 0.220 ns fast (`make check-skew` on the routed parasitics) | route-s8, e9c6029 | met |
-| Record port skew | 0.5 ns around the mean | at most 0.140 ns (`signoff` clocks, every port skew item) | route-s8, e9c6029 | met |
-| Clock slew | 150 ps at the typical corner | 118.62 ps at most, 0 of 24,058 clock pins over (`signoff` clocks); 150.63 ps at one pin before the clock slew ECO | route-s8, e9c6029 | met |
-| Slew, capacitance | Liberty's limits | every item but the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs); every SRAM input within its limit | route-s8, e9c6029 | open (locked load) |
-| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s8, e9c6029 | met |
-| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.4 mV (0.863%), VSS 8.85 mV (0.737%) | route-s8, e9c6029 | met |
-| Power, tracking run | reported | 195.71 mW at the typical corner (clock network 52.77 mW, pads 21.94 mW) | route-s8, e9c6029 | reported |
-| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,011 to 6,019 registers) | route-s8, e9c6029 | met |
-| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s8, e9c6029 | met |
-| Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89; density passes in drc on route-s8 (e9c6029) | met |
-| DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), 942 Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) finds 3 nets over the cumulative ratio of 200 (243.7, 200.6 and 200.2; 28 markers of Ant.b), none on route-s7 | route-s8, e9c6029 | open (`check-antenna`) |
-| Recorded figures | `runs/signoff.csv` | 36 figures of the frozen design, written by `signoff run --record` | route-s8, e9c6029 | met |
-| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s8's database (72 Metal5 and 176 TopMetal1 straps, 4,778 crossing vias): VDD 10.9 mV (0.908%), VSS 9.34 mV (0.778%); 209.77 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.110 ns and hold +0.031 ns, frozen 7 of 7, clocks 22 of 22, drc, lvs 25 of 25, goals 5 of 5, faults); open only rtl, routing and electrical, as the frozen design; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree (five at most on route-s8) | route-s8, e9c6029 | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
-| `make signoff` in five hours | under about five hours | about 7 h 40 min from an empty folder by the measured parts of route-s8: the flow to the timing and clock slew ECOs 16,074 s of stages at 12 and 14 threads, then `make signoff` 11,497 s (finishing, GDS and the five jobs, with the frozen command 5,268 s and the ECO's 5,720 s one after the other); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min; the antenna ECO of 25f6173 adds 1,489 s where it mends a net, about 8 h 05 min in all | route-s8, e9c6029 and 25f6173 | open after three attempts |
+| Detailed route | no violation | 0 after the antenna round, after each of the timing ECO's two routes, after the clock slew ECO's route and after the antenna ECO's route (router's own count) | route-s8, 03e98dd | met in the router |
+| Router rule check on the database | no marker | no marker; only `top_layer` fails, on the 40 ports that lie on the kit's bond pads (a `tool:` row; check-reserved finds no wire above Metal5) | route-s8, 03e98dd | open (tool) |
+| Setup, func, slow | WNS >= 0 | +0.097 ns (`signoff` slack 36 of 36, every corner and mode met); +0.043 ns on release 1.0's layout (route-s7) | route-s8, 03e98dd | met |
+| Hold, func and shift | >= 0 at every corner | +0.030 ns (shift, fast), +0.042 ns in func (`signoff` slack); +0.037 ns on route-s7 | route-s8, 03e98dd | met |
+| Recovery and removal | >= 0 | recovery +1.126 ns, removal +0.157 ns (`signoff` slack) | route-s8, 03e98dd | met |
+| Core skew | 0.6 ns | 0.554 ns slow, 0.220 ns fast (`make check-skew` on the routed parasitics) | route-s8, 03e98dd | met |
+| Record port skew | 0.5 ns around the mean | at most 0.140 ns (`signoff` clocks, every port skew item) | route-s8, 03e98dd | met |
+| Clock slew | 150 ps at the typical corner | 118.62 ps at most, 0 of 24,058 clock pins over (`signoff` clocks); 150.63 ps at one pin before the clock slew ECO | route-s8, 03e98dd | met |
+| Slew, capacitance | Liberty's limits | every item but the `spi_miso` pad, 10.25 pF against the 10 pF its tables reach (the locked 10 pF holds every output, the requirements state it for the measurement outputs); every SRAM input within its limit | route-s8, 03e98dd | open (locked load) |
+| Crossings | every crossing listed, with its structure | every crossing passes (11 of 11) | route-s8, 03e98dd | met |
+| Static IR, tracking run | 2% (24 mV) per rail | VDD 10.4 mV (0.863%), VSS 8.85 mV (0.737%) | route-s8, 03e98dd | met |
+| Power, tracking run | reported | 195.71 mW at the typical corner (clock network 52.77 mW, pads 21.94 mW) | route-s8, 03e98dd | reported |
+| Scan | four balanced chains | every chain shifts its traced length bit for bit on the final database (6,011 to 6,019 registers) | route-s8, 03e98dd | met |
+| No unknown control output after reset | four-state simulation | none unknown in 20 us, synthesized and final netlists | route-s8, 03e98dd | met |
+| Density and fill | the kit's density rules | the kit's density deck passes: Activ 38.14%, GatPoly 16.53%, Metal1 to Metal5 38.87%, 39.77%, 49.53%, 54.59%, 53.46%, TopMetal1 47.10%, TopMetal2 41.75% | route-s5, 2921f89; density passes in drc on route-s8 (03e98dd) | met |
+| DRC, LVS, antennas | clean | drc: 591 rules and density clean (the extra rules are left out, as at the release for over 10,000 cells), 942 Pad.fR markers at the kit's bond pads not counted; lvs 25 of 25; `antenna` passed; `check-antenna` (the strict deck) finds no violation of its 31 rules after the antenna ECO (before it, 3 nets over the cumulative ratio of 200 on route-s8 at e9c6029: 243.7, 200.6 and 200.2, 28 markers of Ant.b) | route-s8, 03e98dd | met |
+| Recorded figures | `runs/signoff.csv` | 36 figures of the frozen design, written by `signoff run --record` | route-s8, 03e98dd | met |
+| Power-virus IR ECO | 2% at 1.25 times virus power (1.6% at the virus power) | after the ECO on route-s8's database (72 Metal5 and 176 TopMetal1 straps, 4,778 crossing vias): VDD 10.9 mV (0.908%), VSS 9.34 mV (0.778%); 209.77 mW; its `signoff` SIGNOFF OPEN, 28 checks passed (slack 36 of 36 with setup +0.113 ns and hold +0.031 ns, frozen 7 of 7, clocks 22 of 22, drc, lvs 25 of 25, goals 5 of 5, faults); open only rtl, routing and electrical, as the frozen design; the ECO's clock spreading moved no buffer, since its rule (eight others within 10 um) never holds on the routed tree (five at most on route-s8) | route-s8, 03e98dd | met on IR; clock spreading missed (`eco-clock-spreading`); ECO verdict open on the frozen design's rows |
+| `make signoff` in five hours | under about five hours | about 8 h 15 min from an empty folder by the measured parts of route-s8: the flow to the timing and clock slew ECOs 16,074 s of stages at 12 and 14 threads, the antenna ECO 1,489 s, then `make signoff` 12,131 s at 03e98dd (the five jobs, with the frozen command 5,790 s and the ECO's 6,340 s one after the other; finishing and GDS were current); the two commands cannot run together in 47 GB; the job order of c8ad517 cut 40 to 60 min | route-s8, e9c6029, 25f6173 and 03e98dd | open after three attempts |
 
-![Static IR of the tracking run, VDD left and VSS right, 0 to 10.36 mV from blue to red (run route-s8)](doc/images/tca_chip_ir_tracking.png)
+![Static IR of the tracking run, VDD left and VSS right, 0 to 10.36 mV from blue to red (run route-s8, sign-off at 03e98dd)](doc/images/tca_chip_ir_tracking.png)
 
-The map is the static drop on the tracking run before any ECO (run
-route-s8, flow of commit e9c6029), drawn by `scripts/ir_map.py` from the
+The map is the static drop on the tracking run before the power ECO (run
+route-s8 after its antenna ECO, flow of commit 25f6173, sign-off at
+03e98dd), drawn by `scripts/ir_map.py` from the
 sign-off IR check's node voltages.
 
-![Static IR of the virus run after the power ECO on route-s8's database, VDD left and VSS right, 0 to 10.90 mV (run route-s8, ECO at e9c6029)](doc/images/tca_chip_ir_virus_eco.png)
+![Static IR of the virus run after the power ECO on route-s8's database, VDD left and VSS right, 0 to 10.90 mV (run route-s8, ECO at 03e98dd)](doc/images/tca_chip_ir_virus_eco.png)
 
 The virus run's static drop after the power ECO on route-s8's database
-(commit e9c6029), from the ECO's sign-off IR check. The maps before
+(commit 03e98dd), from the ECO's sign-off IR check. The maps before
 and after the power ECO on run route-s4's database (run eco-t2, 0 to
 11 mV):
 
@@ -156,33 +151,31 @@ virus IR within its bar after the ECO; `make views`, which builds every
 hand-off view; release 1.0 with its notes.
 
 Closed on the mended RTL (6b646b6) and the layout of run route-s8 (flow
-of e9c6029): the three faults, each with its directed case; the bench
+of 25f6173, `make signoff` at 03e98dd): the three faults, each with its directed case; the bench
 with its mutant and coverage bars; global and detailed routing with no
 violation; the timing ECO ending with no setup, hold or SRAM input slew
 miss on its own extraction; the clock slew ECO, after which no clock pin
-exceeds 118.62 ps; the GDS with seal ring and fill; every check of
+exceeds 118.62 ps; the antenna ECO, after which the strict antenna deck
+finds no violation; the GDS with seal ring and fill; every check of
 `signoff` on the frozen design but the three open rows (size, placement,
 structure, antenna, bench, crossings, equiv, grid, macros, coverage,
 parasitics, corners, slack, gatesim, exceptions, clocks, sdc,
 constrained, mutants, power, ir, drc, lvs, goals, and the record in
 `runs/signoff.csv`); the same on the power ECO, with frozen and faults
-(`SIGNOFF OPEN`); the own checks on both but the strict antenna deck
-(scan, the four-state simulation on both netlists, `check-rtl`, the core
+(`SIGNOFF OPEN`); every own check on both (the strict antenna deck,
+scan, the four-state simulation on both netlists, `check-rtl`, the core
 skew, the utilization, the reserved positions, and the virus run with
 Burch's rule on the ECO's final netlist); the virus IR within its bar
 after the ECO; `make views` on the ECO's database.
 
-Open: the strict antenna deck's three nets on route-s8's GDS, just over
-the cumulative ratio of 200 where the router's own check reads them
-under it (`check-antenna`; the antenna ECO stage mends them, and the
-strict deck passes on its GDS, but `make signoff` has not yet run on its
-database); the `spi_miso` pad's locked load past its tables (a
+Open: the `spi_miso` pad's locked load past its tables (a
 locked-limit row); the RTL match of the sign-off command (a tool row,
 with `check-rtl` standing in); the routing check's count of the bond
 pads' ports (a tool row); the power ECO's clock spreading, which moves no
 buffer (`eco-clock-spreading`); `make signoff` from an empty build folder
-within about five hours (about 8 h 05 min here with the antenna ECO); the bench's length on a
-loaded machine (`bench-length`). The bench's check of `SEARCH_STATUS`
+within about five hours (about 8 h 15 min here by route-s8's parts); the
+bench's length on a loaded machine (`bench-length`; 40.4 s inside `make
+signoff` at 03e98dd). The bench's check of `SEARCH_STATUS`
 accepts, within a search pass, a new valid flag with the previous best
 phase, as the interface specification allows, but no read of the bench
 lands in such a window, so that part of the check has not been seen to
@@ -280,9 +273,10 @@ SRAM pin, then routes the touched nets again. The power ECO runs
 one round on its own routed wires. `make signoff` ran as one command in
 runs route-s2, route-s5 (from the global route on), route-s6 (from an
 empty build folder), route-s7 (from the timing ECO on, before the ECO
-joined it) and route-s8 (from the routed database after the clock slew
-ECO, with the ECO's build, checks and command); `make eco` ran on run
+joined it) and route-s8 (twice, with the ECO's build, checks and
+command: from the routed database after the clock slew ECO at e9c6029,
+and from the one after the antenna ECO at 03e98dd); `make eco` ran on run
 route-s4's database (run eco-t2), route-s5's (run eco-t3), route-s7's
 (runs route-s7 and release-r1) and route-s8's; `make views` ran on
 route-s7's first ECO database, on the mended one (f949e06) and on
-route-s8's (e9c6029). The own checks run outside CI.
+route-s8's (e9c6029, and 03e98dd after the antenna ECO). The own checks run outside CI.
