@@ -151,31 +151,31 @@ virus IR within its bar after the ECO; `make views`, which builds every
 hand-off view; release 1.0 with its notes.
 
 Closed on the mended RTL (6b646b6) and the layout of run route-s8 (flow
-of 25f6173, `make signoff` at 03e98dd): the three faults, each with its directed case; the bench
-with its mutant and coverage bars; global and detailed routing with no
-violation; the timing ECO ending with no setup, hold or SRAM input slew
-miss on its own extraction; the clock slew ECO, after which no clock pin
-exceeds 118.62 ps; the antenna ECO, after which the strict antenna deck
-finds no violation; the GDS with seal ring and fill; every check of
-`signoff` on the frozen design but the three open rows (size, placement,
-structure, antenna, bench, crossings, equiv, grid, macros, coverage,
-parasitics, corners, slack, gatesim, exceptions, clocks, sdc,
-constrained, mutants, power, ir, drc, lvs, goals, and the record in
-`runs/signoff.csv`); the same on the power ECO, with frozen and faults
-(`SIGNOFF OPEN`); every own check on both (the strict antenna deck,
-scan, the four-state simulation on both netlists, `check-rtl`, the core
-skew, the utilization, the reserved positions, and the virus run with
-Burch's rule on the ECO's final netlist); the virus IR within its bar
-after the ECO; `make views` on the ECO's database.
+of 25f6173, `make signoff` at 03e98dd): the three faults, each with its
+directed case; the bench with its mutant and coverage bars; global and
+detailed routing with no violation; the timing ECO ending with no setup,
+hold or SRAM input slew miss on its own extraction; the clock slew ECO,
+after which no clock pin exceeds 118.62 ps; the antenna ECO, after which
+the strict antenna deck finds no violation; the GDS with seal ring and
+fill; every check of `signoff` on the frozen design but the three open
+rows (size, placement, structure, antenna, bench, crossings, equiv,
+grid, macros, coverage, parasitics, corners, slack, gatesim, exceptions,
+clocks, sdc, constrained, mutants, power, ir, drc, lvs, goals, and the
+record in `runs/signoff.csv`); the same on the power ECO, with frozen
+and faults (`SIGNOFF OPEN`); every own check on both (the strict antenna
+deck, scan, the four-state simulation on both netlists, `check-rtl`, the
+core skew, the utilization, the reserved positions, and the virus run
+with Burch's rule on the ECO's final netlist); the virus IR within its
+bar after the ECO; `make views` on the ECO's database.
 
-Open: the `spi_miso` pad's locked load past its tables (a
-locked-limit row); the RTL match of the sign-off command (a tool row,
-with `check-rtl` standing in); the routing check's count of the bond
-pads' ports (a tool row); the power ECO's clock spreading, which moves no
-buffer (`eco-clock-spreading`); `make signoff` from an empty build folder
-within about five hours (about 8 h 15 min here by route-s8's parts); the
-bench's length on a loaded machine (`bench-length`; 40.4 s inside `make
-signoff` at 03e98dd). The bench's check of `SEARCH_STATUS`
+Open: the `spi_miso` pad's locked load past its tables (a locked-limit
+row); the RTL match of the sign-off command (a tool row, with
+`check-rtl` standing in); the routing check's count of the bond pads'
+ports (a tool row); the power ECO's clock spreading, which moves no
+buffer (`eco-clock-spreading`); `make signoff` from an empty build
+folder within about five hours (about 8 h 15 min here by route-s8's
+parts); the bench's length on a loaded machine (`bench-length`; 40.4 s
+inside `make signoff` at 03e98dd). The bench's check of `SEARCH_STATUS`
 accepts, within a search pass, a new valid flag with the previous best
 phase, as the interface specification allows, but no read of the bench
 lands in such a window, so that part of the check has not been seen to
@@ -279,4 +279,5 @@ and from the one after the antenna ECO at 03e98dd); `make eco` ran on run
 route-s4's database (run eco-t2), route-s5's (run eco-t3), route-s7's
 (runs route-s7 and release-r1) and route-s8's; `make views` ran on
 route-s7's first ECO database, on the mended one (f949e06) and on
-route-s8's (e9c6029, and 03e98dd after the antenna ECO). The own checks run outside CI.
+route-s8's (e9c6029, and 03e98dd after the antenna ECO). The own checks
+run outside CI.
