@@ -408,10 +408,10 @@ check-floorplan-gp: $(PLACED_GP)
 	cd $(BUILD) && CHECK_PLACED=$(PLACED_GP) FLOW_VARS=$(VARS) $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
 # The bench is one long compile on one core, so it runs beside the flow
-ci: check-cases check-schedule
+ci: check-cases check-schedule check-topmetal2-cases
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench ci-flow NUM_CORES=$(CI_CORES)
 
-ci-flow: early check-floorplan-gp
+ci-flow: early check-floorplan-gp check-topmetal2-floorplan
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state simulation, skew and utilization
@@ -566,13 +566,15 @@ signoff-checks:
 	$(SUBMAKE) check-skew SKEW_DB=$(RESULTS)/6_final.odb $(FINAL_SPEF) || failed="$$failed check-skew"; \
 	$(SUBMAKE) check-utilization || failed="$$failed check-utilization"; \
 	$(SUBMAKE) check-reserved || failed="$$failed check-reserved"; \
+	$(SUBMAKE) check-topmetal2 || failed="$$failed check-topmetal2"; \
 	wait $$antenna_pid || failed="$$failed check-antenna"; \
 	cat $(CHECK_DIR)/antenna.out; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # On the ECO: the strict antenna deck on its GDS, since it reroutes nets and
 # adds diodes; the core skew on its parasitics, since it may move clock
-# buffers; and the virus run with its stopping rule on its final netlist
+# buffers; the virus run with its stopping rule on its final netlist; and
+# TopMetal2's space beside wide lines, since it lands vias on TopMetal2
 signoff-eco-checks:
 	@failed=""; \
 	mkdir -p $(CURDIR)/build/checks/eco; \
@@ -582,6 +584,8 @@ signoff-eco-checks:
 	    SKEW_SPEF_FAST=$(ECO_RESULTS)/6_final_fast.spef || failed="$$failed check-skew"; \
 	$(SUBMAKE) check-virus VIRUS_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DIR=$(CURDIR)/build/checks/eco \
 	    || failed="$$failed check-virus"; \
+	$(SUBMAKE) check-topmetal2 TOPMETAL2_GDS=$(ECO_RESULTS)/6_final.gds CHECK_DIR=$(CURDIR)/build/checks/eco \
+	    || failed="$$failed check-topmetal2"; \
 	wait $$antenna_pid || failed="$$failed check-antenna"; \
 	cat $(CURDIR)/build/checks/eco/antenna.out; \
 	if [ -n "$$failed" ]; then echo "ECO own checks failed:$$failed"; exit 1; fi

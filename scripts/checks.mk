@@ -92,6 +92,37 @@ check-antenna:
 	$(RUN_CHECK) check-antenna 10800 scripts/check_antenna.sh $(ANTENNA_GDS) $(CHECK_DIR)/antenna $(ANTENNA_THREADS)
 
 # ----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ----------------------------------------------------------------------------
+
+# The kit's rule TM2.bR with shielding off, on the final GDS and, in CI, on
+# the floorplan's grid streamed with the pads and SRAMs. TopMetal2 carries
+# only the grid and the pads, so the floorplan's grid is the frozen design's
+# TopMetal2 but for the via landings of later stages.
+TOPMETAL2_GDS ?= $(RESULTS)/6_final.gds
+TOPMETAL2_FP   = $(CURDIR)/build/checks/topmetal2_floorplan
+TOPMETAL2_FP_RESULTS = $(TOPMETAL2_FP)/results/ihp-sg13g2/tca_chip/grid
+
+.PHONY: check-topmetal2 check-topmetal2-floorplan check-topmetal2-cases
+
+check-topmetal2:
+	$(RUN_CHECK) check-topmetal2 1800 scripts/check_topmetal2.sh $(TOPMETAL2_GDS) $(CHECK_DIR)/topmetal2 4
+
+check-topmetal2-floorplan: $(RESULTS)/2_floorplan.odb
+	rm -rf $(TOPMETAL2_FP); mkdir -p $(TOPMETAL2_FP_RESULTS) $(TOPMETAL2_FP)/logs/ihp-sg13g2/tca_chip/grid
+	TOPMETAL2_DB=$(RESULTS)/2_floorplan.odb TOPMETAL2_DEF=$(TOPMETAL2_FP_RESULTS)/6_final.def \
+	    openroad -no_init -threads 1 -exit scripts/write_grid_def.tcl > $(TOPMETAL2_FP)/def.log 2>&1
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(TOPMETAL2_FP) FLOW_VARIANT=grid do-klayout_tech do-klayout do-gds-merged \
+	    > $(TOPMETAL2_FP)/stream.log 2>&1
+	$(RUN_CHECK) check-topmetal2 600 scripts/check_topmetal2.sh $(TOPMETAL2_FP_RESULTS)/6_1_merged.gds \
+	    $(TOPMETAL2_FP)/check 4
+
+# Drawn cases that the check must pass or fail, and a missing file
+check-topmetal2-cases:
+	tests/topmetal2/check.sh
+
+# ----------------------------------------------------------------------------
 # Reserved strap positions
 # ----------------------------------------------------------------------------
 

@@ -63,8 +63,11 @@ set sram_masters [lsort -unique $sram_masters]
 
 define_pdn_grid -name core -voltage_domains CORE
 
+# The two rings stand 5 um apart: the kit's TopMetal2 rule TM2.bR asks for
+# 5 um beside a line wider than 5 um over a parallel run of more than
+# 50 um, and the 10 um rings run the core's full length side by side.
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
-    -widths 10.0 -spacings 4.0 -core_offsets 6.0 -connect_to_pads
+    -widths 10.0 -spacings 5.0 -core_offsets 6.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
