@@ -163,7 +163,15 @@ shows under pressure are kept free of cells by soft placement blockages.
 -------------------
 
 The core supply enters on the six VDD and six VSS pads into a core ring on
-TopMetal1 and TopMetal2. TopMetal1 straps run vertically and TopMetal2 straps
+TopMetal1 and TopMetal2. The VDD and VSS rings are 10 um wide and stand 5 um
+apart, 6 um outside the core: on TopMetal2 the kit asks for 5 um beside a
+line wider than 5 um over a parallel run of more than 50 um (TM2.bR), and
+the two rings run side by side along each edge of the core. The kit's own
+deck writes that rule as a separation from the layer's wide part with
+shielding on, under which a wide line's own edge shields the line beside it,
+so it passes rings 4 um apart; ``check-topmetal2`` judges the rule with
+shielding off on the GDS of the frozen design and of the power ECO, and in CI
+on the floorplan's grid. TopMetal1 straps run vertically and TopMetal2 straps
 horizontally across the core. Metal5 straps run horizontally over each pair,
 crossing the macros' Metal4 supply pins, and over the lane logic, where stacked
 vias join them to the Metal1 rails. Signals are routed on Metal1 to Metal5 only.

@@ -200,3 +200,14 @@ where the strict antenna deck had found three nets just over the ratio
 of 200). The figures of sections 2 and 3 stay those of release 1.0.
 Those of route-s8 are in the README and the run record, which also list
 its open items.
+
+The core ring of release 1.0 and of route-s8 has its VDD and VSS rings,
+each 10 um wide, 4 um apart. On TopMetal2 that breaks the kit's rule
+TM2.bR (5 um beside a line wider than 5 um over a parallel run of more
+than 50 um) along the south and north edges of the core, on the frozen
+design and on the power ECO alike (``tca_chip-eco:drc:rule/TM2.bR``, two
+markers, at (1473.60, 344.88) and (1473.60, 2603.52)). Neither the kit's
+deck, which writes the rule with shielding on, nor the sign-off command
+reports it. Commit eac78f4 sets the rings 5 um apart and adds
+``check-topmetal2``, which judges the rule with shielding off; the layout
+is built again with the new ring (run route-s9).
