@@ -256,6 +256,13 @@ export TIMING_ECO_STAGE_SLEW = 0.5
 # A_DIN[2] at 0.598 ns, and 13 more inputs over 0.5 ns.
 export TIMING_ECO_MACRO_SLEW = 0.54
 
+# A standard-cell pin whose slew comes less than this margin (ns) inside the
+# limit of its library gets the same buffer at its net's driver. In run
+# route-s9 a sg13g2_a21oi_1 drove 0.197 pF over 257 um to its one load with
+# 2.509 ns of slew, against the slow view's limit of 2.507 ns; the next
+# standard-cell pins came more than 0.1 ns inside their limits.
+export TIMING_ECO_SIGNAL_SLEW_MARGIN = 0.1
+
 # The ECO runs further rounds on its own extracted wires while a miss
 # remains, up to this count in all. In run route-s8 a buffer that sharpened
 # the slew at lane 2's coherent SRAM A_DIN[0] raised the macro's hold time,

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_eco.tcl: hold, setup and SRAM input slew on the routed wires, by ECO
+# timing_eco.tcl: hold, setup and slew on the routed wires, by ECO
 # ============================================================================
 
 # The routed database is timed on its own extracted parasitics, both corners
@@ -59,4 +59,11 @@ set slow_inputs [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]
 puts [format "After the ECO: %d macro inputs over %.3f ns of slew" [llength $slow_inputs] $::env(TIMING_ECO_MACRO_SLEW)]
 foreach input $slow_inputs {
     puts [format "  %s %.3f ns" [get_full_name [lindex $input 0]] [lindex $input 1]]
+}
+set slow_pins [slow_signal_pins $::env(TIMING_ECO_SIGNAL_SLEW_MARGIN)]
+puts [format "After the ECO: %d standard-cell pins less than %.3f ns inside their slew limit" \
+          [llength $slow_pins] $::env(TIMING_ECO_SIGNAL_SLEW_MARGIN)]
+foreach entry $slow_pins {
+    lassign $entry pin limit slew slack
+    puts [format "  %s %.3f ns (limit %.3f ns)" [get_full_name $pin] $slew $limit]
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_mend.tcl: hold, setup and macro input slew on routed wires, by ECO
+# timing_mend.tcl: hold, setup and slew on routed wires, by ECO
 # ============================================================================
 
 # The caller has read a routed database with every corner and the
@@ -7,7 +7,8 @@
 # from a weak gate that drives a long wire, which the global routes gave too
 # little capacitance: such a driver gets a buffer beside it that drives the
 # wire. An SRAM input whose slew is over the macro limit gets the same
-# buffer on the stage that slows it. Hold misses below the margin get a
+# buffer on the stage that slows it, and so does the driver of a
+# standard-cell pin near the slew limit of its library. Hold misses below the margin get a
 # delay cell on their load pin, as at global route. Only the new cells
 # move: every other cell is locked while the new ones are legalized. The
 # nets whose pins changed lose their wires and are routed again, with the
@@ -38,7 +39,10 @@ proc timing_missed {} {
             return 1
         }
     }
-    return [expr {[llength [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]] > 0}]
+    if {[llength [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]] > 0} {
+        return 1
+    }
+    return [expr {[llength [slow_signal_pins 0.0]] > 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -213,6 +217,95 @@ proc macro_slew_stages {limit span} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew limits of the standard cells
+# ----------------------------------------------------------------------------
+
+# Pins of standard cells whose slew at any corner lies less than margin (ns)
+# inside the limit of their library, as a list of {pin limit slew slack},
+# worst first. Pad pins are left out, since they drive the board load, and
+# so are the SRAM inputs, which have the tighter bound TIMING_ECO_MACRO_SLEW
+# of their own. The report lists the pins in order of slack: a list that is
+# cut off inside the margin, or a table line that does not parse, stops the
+# stage.
+proc slow_signal_pins {margin} {
+    set count 5000
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count $count -digits 4
+    set text [sta::redirect_string_end]
+    set found {}
+    set rows 0
+    set last ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line in {"" "max slew"} || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name limit slew slack]} {
+            utl::error FLW 632 "Slew report: a line that does not parse: $line"
+        }
+        incr rows
+        set last $slack
+        if {$slack >= $margin} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 633 "Slew report: no pin $name"
+        }
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        if {![string match CORE* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getType]]} {
+            continue
+        }
+        lappend found [list $pin $limit $slew $slack]
+    }
+    if {$rows == 0} {
+        utl::error FLW 634 "Slew report: no pin with a slew limit"
+    }
+    if {$rows >= $count && $last < $margin} {
+        utl::error FLW 635 "Slew report: $count pins listed, the last still within $margin ns of its limit"
+    }
+    return $found
+}
+
+# The driver to buffer for each standard-cell pin near its slew limit: the
+# pin itself when it drives, else the driver of its net. The entries are
+# those of slow_wire_stages. A net that reaches a port or is not a signal
+# net, or whose driver is a buffer of four or more drives, is reported and
+# left.
+proc signal_slew_stages {margin} {
+    set stages [dict create]
+    foreach miss [slow_signal_pins $margin] {
+        lassign $miss pin limit slew slack
+        if {[sta::pin_direction $pin] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        }
+        if {$driver eq ""} {
+            puts [format "Signal slew: %s %.3f ns (limit %.3f ns) left, its net has no cell driver" \
+                      [get_full_name $pin] $slew $limit]
+            continue
+        }
+        set iterm  [sta::sta_to_db_pin $driver]
+        set net    [$iterm getNet]
+        set master [[$iterm getInst] getMaster]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+            || ![string match CORE* [$master getType]] || [regexp {_buf_(4|8|16)$} [$master getName]]} {
+            puts [format "Signal slew: %s %.3f ns (limit %.3f ns) left, driven by %s (%s)" \
+                      [get_full_name $pin] $slew $limit [get_full_name $driver] [$master getName]]
+            continue
+        }
+        set wire [net_span $net]
+        dict set stages [get_full_name $driver] [list $driver $net 0.0 $wire [pin_slew $driver]]
+        puts [format "Signal slew: %s %.3f ns (limit %.3f ns), buffered at %s (%s, %.1f um of pin span)" \
+                  [get_full_name $pin] $slew $limit [get_full_name $driver] [$master getName] $wire]
+    }
+    return $stages
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -257,10 +350,14 @@ proc mend_timing {wire_prefix hold_prefix report_stem} {
     set setup_wns [sta::worst_slack -max]
     report_worst_setup_stages $::env(SETUP_SLACK_MARGIN)
     set slew_misses [llength [slow_macro_inputs $::env(TIMING_ECO_MACRO_SLEW)]]
+    set signal_slew_misses [llength [slow_signal_pins $::env(TIMING_ECO_SIGNAL_SLEW_MARGIN)]]
     puts [format "Routed: %d endpoints below %.3f ns of hold, setup WNS %.3f ns, %d macro inputs over %.3f ns of slew" \
         $hold_misses $::env(TIMING_ECO_HOLD_MARGIN) $setup_wns $slew_misses $::env(TIMING_ECO_MACRO_SLEW)]
+    puts [format "Routed: %d standard-cell pins less than %.3f ns inside their slew limit" \
+        $signal_slew_misses $::env(TIMING_ECO_SIGNAL_SLEW_MARGIN)]
 
-    if {$hold_misses == 0 && $setup_wns >= $::env(SETUP_SLACK_MARGIN) && $slew_misses == 0} {
+    if {$hold_misses == 0 && $setup_wns >= $::env(SETUP_SLACK_MARGIN) && $slew_misses == 0
+        && $signal_slew_misses == 0} {
         puts "Timing ECO: nothing to mend"
         return 0
     }
@@ -284,6 +381,7 @@ proc mend_timing {wire_prefix hold_prefix report_stem} {
                         $::env(TIMING_ECO_SPAN) $::env(TIMING_ECO_PATHS)]
     }
     set stages [dict merge $stages [macro_slew_stages $::env(TIMING_ECO_MACRO_SLEW) $::env(TIMING_ECO_SPAN)]]
+    set stages [dict merge $stages [signal_slew_stages $::env(TIMING_ECO_SIGNAL_SLEW_MARGIN)]]
     set wire_buffers [buffer_stages $stages $::env(TIMING_ECO_BUFFER) $wire_prefix]
 
     # The longer delay cell goes wherever setup allows it, and the shorter one
