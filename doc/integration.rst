@@ -430,20 +430,21 @@ and next to them is an estimate.
 
 The layout is not signed off. The README gives the state of each target,
 with the run that measured it, and the release notes list the open items
-of release 1.0. On the layout of run route-s8, the frozen design and the
-power-virus ECO built on it meet slack, clocks, IR, drc and lvs, and the
-ECO its frozen table; both sign-off commands find no failure outside
-the pending rows (rtl, routing and electrical). After the flow's antenna
-ECO the strict antenna deck finds no violation on either GDS. The
-hand-off views of ``make views`` are those of the ECO's database.
+of release 1.0. On the layout of run route-s9, the frozen design and the
+power-virus ECO built on it meet slack, clocks, IR, rtl, drc and lvs, and
+the ECO its frozen table; both sign-off commands find no failure outside
+the pending rows (routing and electrical). After the flow's antenna ECO
+the strict antenna deck finds no violation on either GDS. The hand-off
+views of ``make views`` are those of the ECO's database of run route-s8.
 
 ``tca_chip-eco:drc:rule/TM2.bR``: on the layouts of release 1.0 and run
 route-s8 the VDD and VSS core rings, 10 um wide, stand 4 um apart, and
 on TopMetal2 the kit asks for 5 um beside a line wider than 5 um over a
 parallel run of more than 50 um. The GDS of the frozen design and of the
 power ECO each have the two markers at (1473.60, 344.88) and (1473.60,
-2603.52), the full length of the rings' south and north sides. The flow
-sets the rings 5 um apart from commit eac78f4 (run route-s9).
+2603.52), the full length of the rings' south and north sides. The
+rings of run route-s9 stand 5 um apart, and ``check-topmetal2`` finds
+no violation on either of its GDS.
 
 The capture cycle of a scan test, with ``test_mode`` at 1 and ``scan_en`` at 0,
 is not a timed mode. The functional paths are timed at 122.76 MHz in ``func``,

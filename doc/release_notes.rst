@@ -186,9 +186,10 @@ of the search run that fails on the RTL of 1.0:
   The gain is now taken once per update.
 
 These change the netlist, so release 1.0's routed database no longer
-matches the RTL. The layout is built again from synthesis (run route-s8).
-Its timing ECO runs further rounds on its own extracted wires while a
-setup, hold or SRAM input slew miss remains, and a clock slew ECO after
+matches the RTL. The layout is built again from synthesis (runs route-s8
+and route-s9). Its timing ECO runs further rounds on its own extracted
+wires while a setup, hold, SRAM input slew or standard-cell slew miss
+remains (the last from run route-s9 on), and a clock slew ECO after
 it gives the driver of a clock net the next larger size where a clock
 pin exceeds 140 ps at the typical corner on the extracted wires (one
 buffer on route-s8, whose pin had 150.63 ps). An antenna ECO after that
@@ -198,7 +199,7 @@ macro, and puts a diode beside each flagged gate and a buffer beside
 each flagged SRAM pin (14 gates and one SRAM address input on route-s8,
 where the strict antenna deck had found three nets just over the ratio
 of 200). The figures of sections 2 and 3 stay those of release 1.0.
-Those of route-s8 are in the README and the run record, which also list
+Those of route-s9 are in the README and the run record, which also list
 its open items.
 
 The core ring of release 1.0 and of route-s8 has its VDD and VSS rings,
@@ -208,6 +209,6 @@ than 50 um) along the south and north edges of the core, on the frozen
 design and on the power ECO alike (``tca_chip-eco:drc:rule/TM2.bR``, two
 markers, at (1473.60, 344.88) and (1473.60, 2603.52)). Neither the kit's
 deck, which writes the rule with shielding on, nor the sign-off command
-reports it. Commit eac78f4 sets the rings 5 um apart and adds
-``check-topmetal2``, which judges the rule with shielding off; the layout
-is built again with the new ring (run route-s9).
+reports it. The rings of route-s9 stand 5 um apart, and
+``check-topmetal2``, which judges the rule with shielding off, finds no
+violation on its frozen design's GDS or on its power ECO's.

@@ -42,3 +42,7 @@ route-s8 eco,e9c6029,2026-12-28,"power ECO on route-s8's database and its sign-o
 route-s8 d,25f6173,2026-12-28,"antenna ECO (14 diodes on six nets, one SRAM input buffer), finishing and GDS; sign-off timing group: slack 36 of 36, clocks 22 of 22, electrical open on its row; strict antenna deck: no violation of 31 rules",3,0.097,0,0.030,0,0,,,runs/route-s8.rst
 route-s8 e,03e98dd,2026-12-28,"make signoff with --record on the antenna ECO's database: frozen command SIGNOFF OPEN (26 passed; open: rtl, routing, electrical); every own check passes, check-antenna included; 12,131 s",3,0.097,0,0.030,0,0,2792189,129592,runs/route-s8.rst
 route-s8 eco2,03e98dd,2026-12-28,"power ECO on the antenna ECO's database and its sign-off: virus IR 0.908% (VDD 10.9 mV), SIGNOFF OPEN (28 passed; open: rtl, routing, electrical); own checks pass, check-antenna included; no clock buffer moved",3,0.113,0,0.031,0,0,2792334,,runs/route-s8.rst
+route-s9 a,eac78f4,2026-12-29,"core rings 5 um apart: flow from synthesis in an empty folder (1 h 45 min at 14 threads), make signoff with --record (10,230 s): SIGNOFF OPEN (26 passed; open: routing, electrical, the latter with two loop-engine pins 2 to 4 ps over the slow slew limit beside the spi_miso row); rtl passes; check-topmetal2 passes (6,283 polygons)",3,0.018,0,0.013,0,0,2787664,129556,runs/route-s9.rst
+route-s9 eco-a,eac78f4,2026-12-29,"power ECO on the first finish and its sign-off: virus IR 0.900% (VDD 10.8 mV), SIGNOFF OPEN (28 passed; open: routing, electrical with the same two pins); check-topmetal2 passes (7,295 polygons)",3,0.105,0,0.013,0,0,2787884,,runs/route-s9.rst
+route-s9 b,3d3fa3b,2026-12-29,"timing ECO also buffers the driver of a standard-cell pin within 0.1 ns of its slew limit; stages from the timing ECO on (2,690 s) and make signoff with --record (12,307 s): SIGNOFF OPEN (26 passed; open: routing, electrical on the spi_miso row only); rtl passes; every own check passes, check-topmetal2 (6,283 polygons) included",3,0.017,0,0.013,0,0,2787679,129556,runs/route-s9.rst
+route-s9 eco-b,3d3fa3b,2026-12-29,"power ECO on the second finish and its sign-off: virus IR 0.900% (VDD 10.8 mV), SIGNOFF OPEN (28 passed; open: routing, electrical); own checks pass, check-topmetal2 (7,295 polygons) included; no clock buffer moved",3,0.134,0,0.013,0,0,2787942,,runs/route-s9.rst

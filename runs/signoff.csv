@@ -21,20 +21,20 @@ tca_chip,bench_virus_window_end_ns,1.3998e+06
 tca_chip,bench_virus_window_start_ns,1.3054e+06
 tca_chip,bench_workload_window_end_ns,1.53715e+06
 tca_chip,bench_workload_window_start_ns,1.44332e+06
-tca_chip,cell_area_um2,2.79219e+06
+tca_chip,cell_area_um2,2.78768e+06
 tca_chip,core_area_um2,4.93746e+06
 tca_chip,die_area_um2,8.69306e+06
 tca_chip,excepted_endpoints,548
 tca_chip,exceptions,23
-tca_chip,hold_slack_ns,0.030293
+tca_chip,hold_slack_ns,0.013396
 tca_chip,max_delays_ns,8.145
 tca_chip,multicycles,3
 tca_chip,period_ns,8.145
-tca_chip,power_mw,195.709
-tca_chip,setup_slack_ns,0.097325
+tca_chip,power_mw,194.447
+tca_chip,setup_slack_ns,0.016807
 tca_chip,synth_cells,129556
 tca_chip,timed_endpoints,121676
-tca_chip,wire_length_um,9.79375e+06
+tca_chip,wire_length_um,9.75221e+06
 tca_chip-eco,bench_aiding_updates_checked,48
 tca_chip-eco,bench_bist_cycles,9842
 tca_chip-eco,bench_bist_macros_passed,8
@@ -57,17 +57,17 @@ tca_chip-eco,bench_virus_window_end_ns,1.3998e+06
 tca_chip-eco,bench_virus_window_start_ns,1.3054e+06
 tca_chip-eco,bench_workload_window_end_ns,1.53715e+06
 tca_chip-eco,bench_workload_window_start_ns,1.44332e+06
-tca_chip-eco,cell_area_um2,2.79233e+06
+tca_chip-eco,cell_area_um2,2.78794e+06
 tca_chip-eco,core_area_um2,4.93746e+06
 tca_chip-eco,die_area_um2,8.69306e+06
 tca_chip-eco,excepted_endpoints,548
 tca_chip-eco,exceptions,23
-tca_chip-eco,hold_slack_ns,0.03063
+tca_chip-eco,hold_slack_ns,0.013461
 tca_chip-eco,max_delays_ns,8.145
 tca_chip-eco,multicycles,3
 tca_chip-eco,period_ns,8.145
-tca_chip-eco,power_mw,209.766
-tca_chip-eco,setup_slack_ns,0.113168
+tca_chip-eco,power_mw,208.276
+tca_chip-eco,setup_slack_ns,0.133769
 tca_chip-eco,synth_cells,129556
 tca_chip-eco,timed_endpoints,121676
-tca_chip-eco,wire_length_um,9.79413e+06
+tca_chip-eco,wire_length_um,9.75341e+06
