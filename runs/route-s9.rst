@@ -227,6 +227,18 @@ windows of 648 cycles, mean 190.01 mW, spread 1.14 mW, Burch's rule met
 with N >= 0.07). The ``rtl`` check passed on both designs, so its two
 pending rows are gone.
 
+Excerpt of the ``make signoff`` output::
+
+    PASS  check-topmetal2  no TM2.bR violation among 6283 TopMetal2 polygons
+    PASS  check-antenna  no violation of 31 rules
+    OPEN  electrical   13 of 19 items passed, 517 s
+    PASS  slack        36 of 36 items passed, 525 s
+    PASS  rtl          6 of 6 items passed, 2488 s
+    SIGNOFF OPEN tca_chip (not signed off): 26 passed; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  check-virus    16 windows meet Burch's rule (N >= 0.07), mean 190.007 mW
+    PASS  check-topmetal2  no TM2.bR violation among 7295 TopMetal2 polygons
+    SIGNOFF OPEN tca_chip-eco (not signed off): 28 passed; open: routing, electrical; not applicable: lock, rebuilt, levels, record
+
 By the measured parts, ``make signoff`` from an empty build folder comes
 to about 5 h 23 min here: 4,386 s of flow to the detailed route, 2,690 s
 from the timing ECO on and 12,307 s of ``make signoff``. The ECO build

@@ -36,47 +36,40 @@ that fails on release 1.0's RTL and passes on the mended one. The RTL
 freeze stands, and these mends are its only change since commit 3d48989.
 
 The mends change the netlist, so release 1.0's layout no longer matches
-the RTL. Run route-s8 built the layout again from synthesis. Its core
-ring, like release 1.0's, set the VDD and VSS rings, each 10 um wide,
-4 um apart, which breaks the kit's TopMetal2 rule TM2.bR (5 um beside a
-line wider than 5 um over a run of more than 50 um) along the core's
-south and north edges; the kit's deck writes the rule with shielding on
-and misses it, and so does the sign-off command. Run route-s9
-(runs/route-s9.rst) builds the layout again from synthesis in an empty
-build folder with the rings 5 um apart (commit eac78f4), and its timing
-ECO also buffers the driver of a standard-cell pin near its library's
-slew limit (commit 3d3fa3b), which the first finish of route-s9 missed
-at one 257 um net of the loop engine. `make signoff` ran on the second
-finish at commit 3d3fa3b (`SIGNOFF_FLAGS=--record`). The frozen design's
-command finds no failure outside `signoff/pending` (SIGNOFF OPEN, 26
-checks passed): slack 36 of 36 (setup +0.017 ns, hold +0.013 ns), clock
-slew 103.66 ps at most, drc, lvs 25 of 25, antenna, IR, gatesim, equiv
-and rtl pass, and routing and electrical stay open on their rows. Every
-own check passes on it, `check-topmetal2` (no TM2.bR violation among
-6,283 TopMetal2 polygons) and the strict antenna deck included. The
-power ECO built on this database meets its virus IR bar (0.900% against
-1.6%), and its command finds no failure outside `signoff/pending`
-(SIGNOFF OPEN, 28 checks passed, on the same two rows); its own checks
-pass, `check-topmetal2` (7,295 polygons) and the strict antenna deck on
-its GDS included.
-The table gives route-s9's figures where a row names it, and release
-1.0's elsewhere.
+the RTL. Run route-s9 (runs/route-s9.rst) builds the layout again from
+synthesis in an empty build folder, with the VDD and VSS core rings 5 um
+apart, as the kit's TopMetal2 rule TM2.bR asks beside a line wider than
+5 um over a run of more than 50 um (commit eac78f4), and with a timing
+ECO that also buffers the driver of a standard-cell pin near its
+library's slew limit (commit 3d3fa3b). `make signoff` ran on route-s9 at commit 3d3fa3b
+(`SIGNOFF_FLAGS=--record`). The frozen design's command finds no failure
+outside `signoff/pending` (SIGNOFF OPEN, 26 checks passed): slack 36 of
+36 (setup +0.017 ns, hold +0.013 ns), clock slew 103.66 ps at most, drc,
+lvs 25 of 25, antenna, IR, gatesim, equiv and rtl pass, and routing and
+electrical stay open on their rows. Every own check passes on it,
+`check-topmetal2` (no TM2.bR violation among 6,283 TopMetal2 polygons)
+and the strict antenna deck included. The power ECO built on this
+database meets its virus IR bar (0.900% against 1.6%), and its command
+finds no failure outside `signoff/pending` (SIGNOFF OPEN, 28 checks
+passed, on the same two rows); its own checks pass, `check-topmetal2`
+(7,295 polygons) and the strict antenna deck on its GDS included. The
+table gives route-s9's figures where a row names it, and release 1.0's
+elsewhere.
 
 `make signoff` from an empty folder, with the flow, the ECO and the two
 sign-off commands one after the other, comes to about 5 h 23 min here by
-the measured parts of route-s9 at 14 threads: the flow to the detailed
-route 4,386 s of the first finish's 6,300 s, the stages from the timing
-ECO on 2,690 s of the second finish, and `make signoff` 12,307 s, against the aim of about five
-hours. No
-single run from an empty folder was timed. The two commands cannot run
-together in the machine's 47 GB, and the ECO build beside the frozen
-command was stopped for want of memory and ran again after it, as
-`make signoff` provides. Run rebuild-r1 (runs/rebuild-r1.rst) showed
-that the frozen flow builds release 1.0's database again from an empty
-folder, byte for byte, since commit 41cb35e bounds its setup repair by
-rounds instead of minutes. Figures name the run and the commit whose
-flow produced them; every miss stands in `signoff/pending` with its
-figure.
+the measured parts of route-s9 at 14 threads, against the aim of about
+five hours: the flow to the detailed route 4,386 s of the first finish's
+6,300 s, the stages from the timing ECO on 2,690 s of the second finish,
+and `make signoff` 12,307 s. No single run from an empty folder was
+timed. The two commands cannot run together in the machine's 47 GB, and
+the ECO build beside the frozen command was stopped for want of memory
+and ran again after it, as `make signoff` provides. Run rebuild-r1
+(runs/rebuild-r1.rst) showed that the frozen flow builds release 1.0's
+database again from an empty folder, byte for byte, since commit 41cb35e
+bounds its setup repair by rounds instead of minutes. Figures name the
+run and the commit whose flow produced them; every miss stands in
+`signoff/pending` with its figure.
 
 The chip is one flat level, so flat timing across a hierarchy of hardened
 blocks does not apply to it.
